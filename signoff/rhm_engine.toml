@@ -56,14 +56,16 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # register port crossings
+# Synthesis names each register-port flop after the port output it drives
+# (port_req for req_q), and the crossing is searched for in the netlist.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_file.u_port.req_q", "u_register_file.ack_q"]
+from = ["u_register_file.u_port.port_req", "u_register_file.ack_q"]
 reason = "four-phase request into core_clk and acknowledge into reg_clk, each through a two-flop rhm_synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.u_port.write_q", "u_register_file.u_port.addr_q", "u_register_file.u_port.wdata_q", "u_register_file.rdata_q"]
+from = ["u_register_file.u_port.port_write", "u_register_file.u_port.port_addr", "u_register_file.u_port.port_wdata", "u_register_file.rdata_q"]
 reason = "held by their own domain while the synchronized request or acknowledge that qualifies them is high"
 
 [[allow]]
