@@ -83,6 +83,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/timing.tcl
 
 # detailed route
+# The router stops after four passes. On this block the first three took 159
+# minutes at 14 threads and left 1,873 markers that fall slowly, so the markers
+# left go to the ECO round and the sign-off record rather than to more passes.
+export DETAILED_ROUTE_END_ITERATION = 4
+
 # Rows are filled with plain filler after routing, because the kit's decap cells
 # carry M1 shapes that can land against wiring already routed. The filler placer
 # fills by Vt implant and needs a filler of each flavour. The platform appends

@@ -113,7 +113,8 @@ if {[worst min] < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
   utl::info FLW 962 "Routing $rerouted changed nets again."
   global_route -end_incremental
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   if {![design_is_routed]} {
     utl::error FLW 963 "The ECO left nets unrouted."
   }
