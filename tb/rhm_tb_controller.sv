@@ -79,8 +79,12 @@ module rhm_tb_controller (
     wb_ready = 1'b1;
   end
 
+  // As a conditional expression this read gave a line never written the
+  // array's random default under random initial values, so it is spelt out.
   function automatic logic [127:0] read_line(logic [33:0] addr);
-    return dram.exists(addr) ? dram[addr] : '0;
+    if (dram.exists(addr))
+      return dram[addr];
+    return '0;
   endfunction
 
   task automatic write_line(input logic [33:0] addr, input logic [127:0] data);
