@@ -14,7 +14,7 @@ const
   -- owed leave room for a fill and a victim, fill requests never wait, and a
   -- crowded bank is exempt, at the cost of one FIFO place for the fill of an
   -- exempt allocation
-  CREDIT_AT_ALLOCATION: false;
+  CREDIT_AT_ALLOCATION: true;
   EXEMPT_RECORDS: 1;
   FIFO_DEPTH: WINDOW + CREDIT + (CREDIT_AT_ALLOCATION ? EXEMPT_RECORDS : 0);
 
@@ -38,6 +38,10 @@ const
 
   -- the row opened for a fill or writeback has its counter on this line
   ENGINE_LINE: 1;
+
+  -- a fill response, once presented, is held until accepted, and it waits
+  -- while its bank's install slot is full, which stops the responses behind it
+  RESPONSE_HELD: true;
 
   -- the scheduler presents engine activates whatever the state of hold
   ENGINE_ACTIVATES_IGNORE_HOLD: true;
@@ -122,6 +126,8 @@ var
   fill_request: entry_index_t;
   fills: array[entry_index_t] of fill_t;
   fill_count: 0..ENTRIES;
+  presenting: boolean;
+  presented_line: line_t;
 
   writeback_buffered: boolean;
   writeback_buffer: copy_t;
@@ -257,7 +263,9 @@ begin
        | (writeback_presented & writeback_port.line = line);
 end;
 
-function credit_free(): boolean;
+-- fills and writebacks whose engine activates may still come, with the
+-- FIFO records
+function records_in_use(): 0..ENTRIES + 2 + FIFO_DEPTH;
 var used: 0..ENTRIES + 2 + FIFO_DEPTH;
 begin
   used := fill_count;
@@ -270,14 +278,32 @@ begin
   if writeback_presented then
     used := used + 1;
   endif;
-  return used <= CREDIT - 1;
+  return used;
 end;
 
--- the FIFO records and the records that fills and victims still bring
+function credit_free(): boolean;
+begin
+  return records_in_use() <= CREDIT - 1;
+end;
+
+-- with the credit taken at allocation a writeback needs only a FIFO place
+-- beyond the window, because its victim was counted when its entry was
+-- allocated. Waiting for the credit instead can hold the writeback buffer
+-- full while the FIFO waits for a crowded bank short of entries.
+function writeback_room(): boolean;
+begin
+  if CREDIT_AT_ALLOCATION then
+    return records_in_use() <= FIFO_DEPTH - WINDOW - 1;
+  endif;
+  return credit_free();
+end;
+
+-- the FIFO records, fills not yet answered, victims of installs not yet
+-- started and writebacks not yet accepted, as the engine counts them
 function records_owed(): 0..FIFO_DEPTH + 2 * ENTRIES + 2;
 var count: 0..FIFO_DEPTH + 2 * ENTRIES + 2;
 begin
-  count := fifo_count;
+  count := fifo_count + fill_count;
   for e: entry_index_t do
     if entries[e].state = FILL_QUEUED then
       count := count + 1;
@@ -286,17 +312,10 @@ begin
       count := count + 1;
     endif;
   endfor;
-  for i: entry_index_t do
-    if i < fill_count then
-      if !fills[i].opened then
-        count := count + 1;
-      endif;
-    endif;
-  endfor;
   if writeback_buffered then
     count := count + 1;
   endif;
-  if writeback_presented & !writeback_opened then
+  if writeback_presented then
     count := count + 1;
   endif;
   return count;
@@ -768,12 +787,23 @@ endrule;
 
 -- the row of every fill is closed, so each one needs its engine activate
 ruleset i: entry_index_t do
+  rule "controller presents a fill response"
+    RESPONSE_HELD & !presenting & i < fill_count & fills[i].opened
+  ==>
+  begin
+    presenting := true;
+    presented_line := fills[i].line;
+  endrule;
+
   rule "controller returns a fill"
     i < fill_count & fills[i].opened & !ready(bank(fills[i].line))
+    & (!RESPONSE_HELD | (presenting & presented_line = fills[i].line))
   ==>
   var response: fill_t;
       e: entry_index_t;
   begin
+    presenting := false;
+    undefine presented_line;
     response := fills[i];
     for k: 0..ENTRIES - 2 do
       if k >= i then
@@ -797,7 +827,7 @@ ruleset i: entry_index_t do
 endruleset;
 
 rule "writeback presented"
-  writeback_buffered & !writeback_presented & credit_free()
+  writeback_buffered & !writeback_presented & writeback_room()
 ==>
 begin
   writeback_presented := true;
@@ -851,6 +881,8 @@ begin
   undefine fill_request;
   undefine fills;
   fill_count := 0;
+  presenting := false;
+  undefine presented_line;
   writeback_buffered := false;
   undefine writeback_buffer;
   writeback_presented := false;
