@@ -20,6 +20,7 @@ module rhm_counter_bank #(
   output logic [3:0]         request_count,
   input  logic               grant,
   input  logic               free_ok,
+  input  logic               credit_ok,
   input  logic               slot_ready,
   input  logic               install_turn,
   input  logic [19:0]        slot_line,
@@ -87,6 +88,7 @@ module rhm_counter_bank #(
   logic [3:1]         started_q;
   logic [2:1]         wide_install_q;
   logic               walking_q;
+  logic               crowded_q;
   logic [6:0]         walk_set_q;
   logic [6:0]         start_set;
   logic [12:0]        start_tag;
@@ -217,8 +219,10 @@ module rhm_counter_bank #(
   assign spacing_ok = ~started_q[1] & ~started_q[3] & ~(started_q[2] & wide_install_q[2]) & (handoff_count_q <= 4'd4) & ~walking_q;
   // An install that waits for writeback room lets updates start, because the
   // writeback may wait for intake room that only this bank's updates can free.
+  // A crowded bank starts updates without the fill credit, because the intake
+  // buffers that hold the credit wait for it to drain.
   assign install_go = slot_ready & writeback_ok;
-  assign request = spacing_ok & (install_go ? install_turn : (head_valid & free_ok));
+  assign request = spacing_ok & (install_go ? install_turn : (head_valid & free_ok & (credit_ok | crowded_q)));
   assign request_subchannel = install_go ? install_subchannel : head.subchannel;
   assign request_count = install_go ? install_reserve : 4'd1;
   assign request_install = install_go;
@@ -234,10 +238,12 @@ module rhm_counter_bank #(
       started_q <= '0;
       wide_install_q <= '0;
       c_valid_q <= 1'b0;
+      crowded_q <= 1'b0;
     end else begin
       started_q <= {started_q[2:1], start};
       wide_install_q <= {wide_install_q[1], install_start & (install_reserve > 4'd2)};
       c_valid_q <= start;
+      crowded_q <= buffer_crowded;
     end
   end
 

@@ -129,6 +129,7 @@ module rhm_engine #(
   logic [3:0]             install_turn;
   logic [19:0]            slot_line [4];
   logic                   writeback_ok;
+  logic                   credit_ok;
   logic [127:0]           install_line;
   logic [7:0]             install_cross;
   logic [23:0]            install_base;
@@ -291,6 +292,7 @@ module rhm_engine #(
       .request_count(bank_request_count[k]),
       .grant(bank_grant[k]),
       .free_ok(free_ok),
+      .credit_ok(credit_ok),
       .slot_ready(slot_ready[k]),
       .install_turn(install_turn[k]),
       .slot_line(slot_line[k]),
@@ -384,6 +386,9 @@ module rhm_engine #(
     .read_mark(read_mark),
     .read_touched(read_touched),
     .read_base(read_base),
+    .update_c(lookup_valid),
+    .allocated(miss_events),
+    .credit_ok(credit_ok),
     .slot_ready(slot_ready),
     .install_turn(install_turn),
     .slot_line(slot_line),

@@ -38,6 +38,9 @@ module rhm_fill_writeback (
   input  logic [23:0]  read_base,
 
   // counter banks
+  input  logic [3:0]   update_c,
+  input  logic [3:0]   allocated,
+  output logic         credit_ok,
   output logic [3:0]   slot_ready,
   output logic [3:0]   install_turn,
   output logic [19:0]  slot_line [4],
@@ -54,10 +57,14 @@ module rhm_fill_writeback (
   import rhm_pkg::*;
 
   // credit for engine activates
-  logic [3:0]   fills_q;
+  logic [5:0]   fills_q;
   logic [4:0]   fuller;
-  logic [5:0]   committed;
-  logic         fill_credit;
+  logic [6:0]   committed;
+  logic [2:0]   updates;
+  logic [2:0]   allocations;
+  logic [6:0]   entry_records_q;
+  logic [7:0]   owed;
+  logic         credit_ok_q;
 
   // fill request
   logic         conflict;
@@ -122,18 +129,43 @@ module rhm_fill_writeback (
   logic         wb_clk;
 
   // credit for engine activates
-  // A fill counts from its load into the port register, not from its
-  // acceptance, so that a fill and a writeback waiting at their ports cannot
-  // both take the last credit. It is answered when any response is accepted.
+  // An update that may allocate takes the credit for the fill and the victim
+  // of its line when it starts, so fill requests never wait for it. Each
+  // update at c counts two records, and an allocation made there counts two
+  // from the next cycle on, one once its fill is answered and none once its
+  // install starts, when the victim's slot claim takes over. The count is
+  // registered, so a start needs room for two records for every bank.
+  assign updates = 3'(update_c[0]) + 3'(update_c[1]) + 3'(update_c[2]) + 3'(update_c[3]);
+  assign allocations = 3'(allocated[0]) + 3'(allocated[1]) + 3'(allocated[2]) + 3'(allocated[3]);
+  assign owed = 8'(intake_level[0]) + 8'(intake_level[1]) + 8'(entry_records_q) + 8'({updates, 1'b0})
+              + 8'({allocations, 1'b0}) + 8'(claim_q) + 8'(wb_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_records_q <= '0;
+      credit_ok_q <= 1'b0;
+    end else begin
+      entry_records_q <= entry_records_q + 7'({allocations, 1'b0}) - 7'(response_install) - 7'(install_start != 4'd0);
+      credit_ok_q <= owed <= 8'(FILL_CREDIT - 2 * BANKS);
+    end
+  end
+
+  assign credit_ok = credit_ok_q;
+
+  // A writeback is loaded only while the fuller intake buffer has a place
+  // beyond the response window for its record after those of the fills
+  // loaded and not yet answered. It does not wait for the credit, which
+  // counted its victim at allocation, because a writeback buffer held full
+  // would stop the installs that free the entries a crowded bank needs. A
+  // fill is answered when any response is accepted.
   assign fuller = (intake_level[0] > intake_level[1]) ? intake_level[0] : intake_level[1];
-  assign committed = 6'(fills_q) + 6'(wb_valid_q) + 6'(fuller);
-  assign fill_credit = writeback_load ? (committed < 6'(FILL_CREDIT - 1)) : (committed < 6'(FILL_CREDIT));
+  assign committed = 7'(fills_q) + 7'(wb_valid_q) + 7'(fuller);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fills_q <= '0;
     end else begin
-      fills_q <= fills_q + 4'(offer_take) - 4'(accept & (fills_q != 4'd0));
+      fills_q <= fills_q + 6'(offer_take) - 6'(accept & (fills_q != 6'd0));
     end
   end
 
@@ -147,7 +179,7 @@ module rhm_fill_writeback (
     end
   end
 
-  assign offer_take = offer_valid & ~fill_req_valid_q & ~conflict & fill_credit;
+  assign offer_take = offer_valid & ~fill_req_valid_q & ~conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,7 +426,7 @@ module rhm_fill_writeback (
     assign buffer_data[b] = data_q;
   end
 
-  assign writeback_load = ~wb_valid_q & head_ready_q & (committed < 6'(FILL_CREDIT));
+  assign writeback_load = ~wb_valid_q & head_ready_q & (committed < 7'(INTAKE_DEPTH - RESPONSE_WINDOW));
 
   // A slot is claimed at each install start and given back at its u stage
   // when there is no victim, so the buffer never overflows.

@@ -20,7 +20,7 @@ module rhm_intake #(
 
   import rhm_pkg::*;
 
-  // the head register is the sixteenth place of the intake buffer
+  // the head register is the last place of the intake buffer
   localparam int STORAGE = INTAKE_DEPTH - 1;
 
   logic                 a_valid_q;
@@ -31,9 +31,9 @@ module rhm_intake #(
   logic                 head_valid_q;
   logic [ACT_WIDTH-1:0] head_q;
   logic [ACT_WIDTH-1:0] storage [STORAGE];
-  logic [3:0]           write_pointer_q;
-  logic [3:0]           read_pointer_q;
-  logic [3:0]           count_q;
+  logic [4:0]           write_pointer_q;
+  logic [4:0]           read_pointer_q;
+  logic [4:0]           count_q;
   logic                 direct;
   logic                 drain;
   logic                 write;
@@ -52,8 +52,8 @@ module rhm_intake #(
   logic [ACT_WIDTH-1:0] h_addr_q;
   logic [ROW_WIDTH-1:0] h_mapped_row_q;
 
-  function automatic logic [3:0] advance(logic [3:0] pointer);
-    return (pointer == 4'(STORAGE - 1)) ? 4'd0 : pointer + 4'd1;
+  function automatic logic [4:0] advance(logic [4:0] pointer);
+    return (pointer == 5'(STORAGE - 1)) ? 5'd0 : pointer + 5'd1;
   endfunction
 
   // stage A port register
@@ -72,7 +72,7 @@ module rhm_intake #(
   // intake buffer
   // A record goes straight to H only in a cycle after no record left the
   // buffer, so that H is never loaded in two consecutive cycles.
-  assign storage_empty = count_q == 4'd0;
+  assign storage_empty = count_q == 5'd0;
   assign direct = a_valid_q & ~hold_q & ~head_valid_q & ~drained_q;
   assign drain = head_valid_q & ~blocked_q & ~drained_q;
   assign write = a_valid_q & ~direct;
@@ -81,7 +81,7 @@ module rhm_intake #(
   assign head_from_storage = drain & ~storage_empty;
   assign head_load = head_from_input | head_from_storage;
   assign head_valid_next = head_load | (head_valid_q & ~drain);
-  assign storage_write = write & ~head_from_input & (count_q != 4'(STORAGE));
+  assign storage_write = write & ~head_from_input & (count_q != 5'(STORAGE));
 
   for (genvar e = 0; e < STORAGE; e++) begin : g_entry
     logic                 entry_clk;
@@ -89,7 +89,7 @@ module rhm_intake #(
 
     rhm_clock_gate u_gate (
       .clk(clk),
-      .enable(storage_write & (write_pointer_q == 4'(e))),
+      .enable(storage_write & (write_pointer_q == 5'(e))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -115,7 +115,7 @@ module rhm_intake #(
       if (head_from_storage) begin
         read_pointer_q <= advance(read_pointer_q);
       end
-      count_q <= count_q + 4'(storage_write) - 4'(head_from_storage);
+      count_q <= count_q + 5'(storage_write) - 5'(head_from_storage);
       head_valid_q <= head_valid_next;
       drained_q <= drain;
     end
@@ -133,7 +133,7 @@ module rhm_intake #(
   end
 
   // records held after this cycle's write, for the fill credit
-  assign level = 5'(count_q) + 5'(head_valid_q) + 5'(write);
+  assign level = count_q + 5'(head_valid_q) + 5'(write);
 
   // hold and drain condition
   // The buffer drains on the registered queue condition, one cycle late, which

@@ -15,7 +15,8 @@ package rhm_pkg;
   localparam int KEYS = 32;
 
   // intake buffer, input buffer and mitigation queue sizes
-  localparam int INTAKE_DEPTH = 16;
+  localparam int INTAKE_DEPTH = 28;
+  localparam int RESPONSE_WINDOW = 4;
   localparam int BUFFER_DEPTH = 32;
   localparam int BUFFER_HOLD_LEVEL = 24;
   localparam int BUFFER_CROWDED_LEVEL = 28;
@@ -23,8 +24,9 @@ package rhm_pkg;
   localparam int QUEUE_HOLD_LEVEL = 12;
   localparam int RATE_TIMERS = 4;
 
-  // fills, writebacks and intake records that may be in flight together
-  localparam int FILL_CREDIT = 12;
+  // records owed to the intake buffers: their records, fills not yet answered,
+  // victims still to come and writebacks not yet accepted
+  localparam int FILL_CREDIT = 16;
 
   // scan chains, the last one in the reg_clk domain
   localparam int SCAN_CHAINS = 32;
