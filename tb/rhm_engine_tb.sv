@@ -2440,7 +2440,7 @@ module rhm_engine_tb;
     settle();
   endtask
 
-  // intake buffer filled to the credit limit: eight fills and a writeback whose rows wait, then the window
+  // intake buffer filled to the credit limit: seven fills and a writeback whose rows wait, then the window
 
   int   intake_records[2] = '{0, 0};
   int   intake_peak[2] = '{0, 0};
@@ -2481,10 +2481,10 @@ module rhm_engine_tb;
   task automatic intake_round(input logic sub);
     logic        other;
     logic [21:0] victims[2];
-    logic [21:0] newcomer;
+    logic [21:0] newcomers[2];
     logic [21:0] quick;
-    logic [21:0] lines[8];
-    logic [23:0] rows[8];
+    logic [21:0] lines[7];
+    logic [23:0] rows[7];
     longint      engine_before;
     int          first_set;
     int          waited;
@@ -2493,7 +2493,8 @@ module rhm_engine_tb;
     first_set = 20 + 50 * int'(sub);
     victims[0] = region_line(sub, sub, 2, first_set, 1);
     victims[1] = region_line(sub, sub, 2, first_set, 2);
-    newcomer = region_line(sub, other, 2, first_set, 3);
+    newcomers[0] = region_line(sub, other, 2, first_set, 3);
+    newcomers[1] = region_line(sub, other, 2, first_set, 4);
     quick = region_line(other, other, 1, first_set + 20, 4);
     /* verilator unroll_disable */
     foreach (lines[index]) begin
@@ -2509,56 +2510,58 @@ module rhm_engine_tb;
       send(index >= 8, u_ctrl.region_rows[index / 8][index % 8]);
     settle();
 
-    // two dirty lines in one set, and a writeback of one of them waiting for its row
+    // two dirty lines in one set, both evicted: one writeback waits for its row and the other behind it
     send(sub, row_in(victims[0], 0));
     send(sub, row_in(victims[1], 0));
     settle();
     write_register(RATE_LIMIT, 0);
     u_ctrl.hold_rows(sub, 1);
     u_ctrl.close_rows(1, 0);
-    send(sub, row_in(newcomer, 0));
+    foreach (newcomers[index])
+      send(sub, row_in(newcomers[index], 0));
     for (waited = 0; waited < 400 && !(wb_valid && u_ctrl.busy() == 0); waited++)
       @(posedge core_clk);
+    cycles(20);
     if (!wb_valid)
       fail($sformatf("bench: intake round %0d: no writeback waiting for its row", sub));
 
-    // four fills take hazard entries down to four, the quick fill takes one more
+    // three fills and the quick fill bring the records owed to ten with the two writebacks
     /* verilator unroll_disable */
-    for (int index = 0; index < 4; index++)
+    for (int index = 0; index < 3; index++)
       push(sub, rows[index]);
-    for (waited = 0; waited < 200 && u_ctrl.busy() < 4; waited++)
+    for (waited = 0; waited < 200 && u_ctrl.busy() < 3; waited++)
       @(posedge core_clk);
     u_ctrl.close_rows(1, 40);
     push(other, row_in(quick, 0));
-    for (waited = 0; waited < 200 && u_ctrl.busy() < 5; waited++)
+    for (waited = 0; waited < 200 && u_ctrl.busy() < 4; waited++)
       @(posedge core_clk);
     u_ctrl.close_rows(1, 0);
 
-    // the last four wait at the heads of all four banks and start together when the quick install frees its entry
+    // the last four wait at the heads of all four banks and start together when the quick install ends
     /* verilator unroll_disable */
-    for (int index = 4; index < 8; index++)
+    for (int index = 3; index < 7; index++)
       push(sub, rows[index]);
-    for (waited = 0; waited < 300 && u_ctrl.busy() != 8; waited++)
+    for (waited = 0; waited < 300 && u_ctrl.busy() != 7; waited++)
       @(posedge core_clk);
-    if (u_ctrl.busy() != 8)
-      fail($sformatf("bench: intake round %0d: %0d fills outstanding, eight expected", sub, u_ctrl.busy()));
+    if (u_ctrl.busy() != 7)
+      fail($sformatf("bench: intake round %0d: %0d fills outstanding, seven expected", sub, u_ctrl.busy()));
 
     // twelve crossings at X fill the queue to its hold level, and four more activates form the window
     /* verilator unroll_disable */
     foreach (rows[index])
       push(sub, rows[index]);
     for (int pass = 0; pass < 2; pass++)
-      for (int index = 0; index < 4; index++)
+      for (int index = 0; index < 5; index++)
         push(sub, rows[index]);
     /* verilator unroll_disable */
     for (int index = 0; index < 6; index++)
-      push(sub, rows[4 + index % 4]);
+      push(sub, rows[5 + index % 2]);
     for (waited = 0; waited < 200 && !hold_of(sub); waited++)
       @(posedge core_clk);
     cycles(20);
     window = intake_records[sub];
 
-    // the rows of the eight fills and of the writeback are opened while hold stays high
+    // the rows of the seven fills and of the writeback are opened while hold stays high
     engine_before = sub ? u_sched1.engine_presented : u_sched0.engine_presented;
     u_ctrl.hold_rows(sub, 0);
     cycles(80);
