@@ -2579,6 +2579,62 @@ module rhm_engine_tb;
     u_ctrl.close_rows(0, 0);
   endtask
 
+  // the intake buffer moves at most one record every other cycle, so act0_hold stays high for two cycles
+  // for each record behind it once the queue falls below its hold level
+
+  longint drain_accept = -1;
+  longint drain_fall = -1;
+  bit     drain_watch = 0;
+
+  always @(posedge core_clk) begin
+    if (drain_watch && drain_accept < 0 && drfm0_valid && drfm0_ready)
+      drain_accept <= cycle;
+    if (drain_watch && drain_accept >= 0 && drain_fall < 0 && !act0_hold)
+      drain_fall <= cycle;
+  end
+
+  task automatic drain_round();
+    logic [23:0] crossing_row;
+    logic [23:0] rows[$];
+    int          waiting;
+    int          waited;
+    write_register(RATE_LIMIT, 0);
+    queue_to(11);
+    crossing_row = find_row(0, 0, 1, 24'hFFFFFF, 0);
+    /* verilator unroll_disable */
+    for (int bank = 1; bank < 4 && rows.size() < 4; bank++)
+      foreach (pool[bank][index])
+        if (rows.size() < 4 && !u_board.will_cross(0, pool[bank][index]))
+          rows.push_back(pool[bank][index]);
+    if (crossing_row == 24'hFFFFFF || rows.size() < 4)
+      fail("bench: drain round: no crossing row in counter bank 0 or too few rows short of the threshold");
+
+    // the crossing takes the twelfth place, and the rows after it wait behind act0_hold
+    push(0, crossing_row);
+    foreach (rows[index])
+      push(0, rows[index]);
+    cycles(40);
+    waiting = intake_records[0];
+    if (!act0_hold || waiting < 2)
+      fail($sformatf("bench: drain round: act0_hold %b with %0d records waiting", act0_hold, waiting));
+
+    drain_accept = -1;
+    drain_fall = -1;
+    drain_watch = 1;
+    write_register(RATE_LIMIT, 4);
+    for (waited = 0; waited < 2000 && drain_fall < 0; waited++)
+      @(posedge core_clk);
+    drain_watch = 0;
+    $display("drain round: %0d records waiting, act0_hold low %0d cycles after the first request left", waiting,
+             drain_fall - drain_accept);
+    if (drain_fall < 0)
+      fail("drain round: act0_hold stayed high");
+    else if (drain_fall - drain_accept < 2 * waiting - 1)
+      fail($sformatf("drain round: %0d records left the intake buffer in %0d cycles", waiting,
+                     drain_fall - drain_accept));
+    settle();
+  endtask
+
   task automatic test_review_cases();
     start();
     configure(random_keys(), 34'h2_4000_0000, 2, 1, 4, 2'b01);
@@ -2589,6 +2645,7 @@ module rhm_engine_tb;
     warm_pools();
     window_round(0);
     window_round(1);
+    drain_round();
 
     restart(random_keys(), 34'h2_5000_0000, 8);
     foreach (pool[index])
