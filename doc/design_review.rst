@@ -130,19 +130,29 @@ as it then stood, before any fix.
        cannot finish within the drain interval for the same reason.
      - high
      - Engine activates (those that open rows for the engine's own fills
-       and writebacks) are presented whatever the state of hold. A 16-record
+       and writebacks) are presented whatever the state of hold. A 28-record
        intake FIFO per subchannel takes every activate that arrives while
-       hold is high, the engine requests a fill or presents a writeback
-       only while the FIFO has room for its activate, and the FIFO drains
-       into the input buffers up to their crowded level of 28, above the
-       hold level. The first form of the fix drained only below the hold
-       level and stalled in the new run, with the FIFO full of engine
-       activates and the bank short of entries. Open: the hold model still
-       deadlocks with entries whose fills wait for credit held by FIFO
-       records, which wait for a crowded bank short of entries. Taking the
-       credit when the allocating update starts removes it in the model and
-       is not built.
-     - ``test=engine_activates``; hold model (``make model``, fails)
+       hold is high, and it drains into the input buffers up to their
+       crowded level of 28, above the hold level. The fill credit of 16
+       records is taken when an update starts: an update starts only while
+       the registered count of records owed (both FIFOs, fills not yet
+       answered, victims of installs not yet started, writeback slots and
+       port) is at most 8, a bank whose buffer is crowded is exempt, fill
+       requests never wait, and a writeback waits only for a FIFO place
+       beyond the response window. The first form drained only below the
+       hold level and stalled in the new run, with the FIFO full of engine
+       activates and the bank short of entries. The second took the credit
+       when a fill request was loaded and deadlocked in the hold model and
+       in the coverage build of ``test=engine_activates``, with entries
+       whose fills waited for credit held by FIFO records that waited for a
+       crowded bank short of entries. With the credit taken at allocation
+       but the writeback still held to it, ``test=engine_activates``
+       deadlocked with the writeback buffer full, because installs waited
+       for writeback room and the crowded bank, short of entries, never
+       drained.
+     - ``test=engine_activates``; ``test=review_cases`` (intake rounds);
+       hold model (``make model``), with the credit taken at the fill
+       request as a counterexample (``make model-counterexamples``)
    * - DR-12
      - Queue at 11, rate closed, threshold 2, rows with pending count 1
        activated every other cycle. The claim was that five crossings reach

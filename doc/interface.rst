@@ -87,9 +87,9 @@ activate is ignored and is not counted anywhere.
 ``actN_hold`` falls one cycle after ``STATUS.ready`` rises. No activate that
 arrives within the rules above is ever dropped. Activates that arrive while
 hold is high wait in the intake buffer and are counted, in the order
-presented, after the conditions above have cleared. The engine requests a
-fill or presents a writeback only while its intake buffers have room for the
-engine activate that it may need.
+presented, after the conditions above have cleared. The engine limits its
+fills and writebacks so that their engine activates find room in its intake
+buffers.
 
 DRFM ports
 ----------

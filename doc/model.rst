@@ -28,29 +28,29 @@ every feature exceeds the limit.
    * - ``messages``
      - counting size: 2 counters on line 0, one subchannel, one core reset
      - 18,827,202
-     - 203
+     - 181
      - no error
    * - ``messages_flow``
      - flow size: 1 counter, two subchannels, mitigation queues
      - 11,608,538
-     - 143
+     - 137
      - no error
    * - ``pipeline``
      - 2 counters on line 0, one subchannel
      - 13,654,260
-     - 216
+     - 211
      - no error
    * - ``hold``
      - two banks, one subchannel, threshold 1
-     - 1,115,174 before the error
-     - 10
-     - deadlock (see Open findings)
+     - 1,669,944
+     - 16
+     - no error
 
 These figures and those below were taken with three checker threads on three
-processors (``MODEL_THREADS=3``), and ``make model`` took 10.5 minutes. A run
+processors (``MODEL_THREADS=3``), and ``make model`` took 9.9 minutes. A run
 that ends on an error stops at a state count that varies with the thread
-schedule. Until the specification removes the deadlock under Open findings,
-``make model`` fails at ``hold``.
+schedule. The pipeline run is the closest to the limit, and on a busier
+machine it once ran past 300 s and failed.
 
 Message model
 -------------
@@ -209,15 +209,21 @@ such an install. An install that waits for writeback room asks for no
 reservation. The queue drains one request at a time whenever the scheduler
 accepts one, which stands for the rate limit.
 
-A fill request is loaded into the port register only while the fills loaded
-and not answered, the presented writeback and the FIFO records come to at
-most one, so a fill counts from its load. The same credit is needed to
-present a writeback. Every fill and every writeback needs one engine activate
-before the controller answers or accepts it, because its row is taken to be
-closed. The scheduler presents
-engine activates whatever the state of hold, and they enter the FIFO like any
-other activate while hold is high. The row that an engine activate opens has
-its counter on line 1.
+A bank starts an update only while the records owed leave room for two more
+within the credit, or while its input buffer is at its crowded level or
+above. The records owed are the FIFO records, two for each entry until its
+fill is answered and one more until its install starts, and one for a
+writeback in the buffer or presented and not yet accepted. A fill request
+is loaded without credit. A writeback is presented only while the fills
+loaded and not answered, the FIFO records and the writeback leave it a FIFO
+place beyond the window. Every fill and every writeback needs one engine
+activate before the controller answers or accepts it, because its row is
+taken to be closed. The controller presents one fill response at a time and
+holds it until the engine takes it, which the engine does only while the
+line's install slot is empty. The scheduler presents engine activates
+whatever the state of hold, and they enter the FIFO like any other activate
+while hold is high. The row that an engine activate opens has its counter on
+line 1.
 
 .. list-table:: Scaled figures of the hold model
    :header-rows: 1
@@ -240,12 +246,21 @@ its counter on line 1.
    * - Activates of the response window
      - 4
      - 1
-   * - Credit, as the most in use before a new fill or writeback
-     - 11
+   * - Fill credit
+     - 16
+     - 2
+   * - Records owed at most for an update start
+     - 8
+     - 0
+   * - Records in use at most before a writeback
+     - 23
+     - 2
+   * - Exempt records
+     - 8
      - 1
    * - Intake FIFO places
-     - 16
-     - 3
+     - 28
+     - 4
    * - Queue hold level, places
      - 12, 17
      - 2, 4
@@ -262,9 +277,13 @@ its counter on line 1.
 Each figure keeps the specification's derivation. The crowded level lies the
 window above the hold level, as 28 lies 4 above 24. The input buffer has two
 places beyond it, for the FIFO head moved on the registered condition and the
-record between A and X. The FIFO holds the window plus the credit, and the
-queue holds its hold level plus one kept place for the late record and one for
-a reservation granted in the cycle of a crossing at X. Two entries with one
+record between A and X. The start rule leaves room for two records, one
+bank's update, because a step starts one update. The FIFO holds the window,
+the credit and the exempt records, and a writeback may use any place beyond
+the window. The one exempt record stands for the record between A and X, the
+only record that can lift a bank to its crowded level without leaving the
+FIFO. The queue holds its hold level plus one kept place for the late record
+and one for a reservation granted in the cycle of a crossing at X. Two entries with one
 needed free let every entry be taken, so that updates stall on free entries.
 The install reserves one place fewer than the start rules, because the extra
 place covers a merge at X in the start cycle, and a step of this model cannot
@@ -314,9 +333,10 @@ Decisions
   both find the same free slot, so a slot is counted as taken from the start
   of the install that will fill it.
 * Fill issue order is free in the model, which covers the round-robin order.
-* The credit is checked when a fill request is loaded into its port
-  register and when a writeback is presented, and a fill counts from its
-  load, as the specification states.
+* The fill credit is taken when an update starts and counted as the
+  specification states, with fills counted until they are answered and
+  writebacks until they are accepted. The writeback rule counts fills from
+  their load, as the specification states.
 * Engine activates for fills and writebacks are counted like any other
   activate, through the intake FIFO and the input buffers.
 
@@ -324,11 +344,7 @@ Counterexamples
 ---------------
 
 Each rule below is needed. With its earlier form the checker reports the
-error shown. With the specification's form the message and pipeline runs
-pass, and the hold model reports no error but the deadlock under Open
-findings. The rules that only its deadlock test shows are therefore checked
-with the fill credit taken at allocation, the change proposed there, with
-which the specification's form passes.
+error shown, and with the specification's form every run passes.
 ``make model-counterexamples`` builds each earlier form and requires that
 error.
 
@@ -365,24 +381,32 @@ error.
      - a fill in flight belongs to an entry that awaits it
    * - Engine activates ignore hold
      - engine activates held like others
-     - ``hold.m``, ``ENGINE_ACTIVATES_IGNORE_HOLD`` false, ``CREDIT_AT_ALLOCATION`` true
+     - ``hold.m``, ``ENGINE_ACTIVATES_IGNORE_HOLD`` false
      - deadlock
    * - Starved mark
      - no mark
      - ``hold.m``, ``STARVED_MARK`` false, no deadlock test
      - an install waits while updates take the queue
-   * - A fill uses credit from its load
+   * - With the credit taken at the fill request, a fill uses credit from its load
      - from its acceptance
-     - ``hold.m``, ``CREDIT_COUNTS_REQUEST`` false, no deadlock test
+     - ``hold.m``, ``CREDIT_AT_ALLOCATION`` and ``CREDIT_COUNTS_REQUEST`` false, no deadlock test
      - intake FIFO overflow
    * - Updates go on while the install waits for writeback room
      - a full install slot stops updates
-     - ``hold.m``, ``UPDATES_WHILE_INSTALL_WAITS`` false, ``CREDIT_AT_ALLOCATION`` true
+     - ``hold.m``, ``UPDATES_WHILE_INSTALL_WAITS`` false
      - deadlock
    * - Starved mark kept only by an install that could start
      - kept by any ready install
-     - ``hold.m``, ``MARK_NEEDS_WRITEBACK_ROOM`` false, ``CREDIT_AT_ALLOCATION`` true
+     - ``hold.m``, ``MARK_NEEDS_WRITEBACK_ROOM`` false
      - deadlock
+   * - Fill credit taken when an update starts
+     - taken when the fill request is loaded
+     - ``hold.m``, ``CREDIT_AT_ALLOCATION`` false
+     - deadlock
+   * - Exempt place in the intake FIFO
+     - window and credit only
+     - ``hold.m``, ``EXEMPT_RECORDS`` 0, no deadlock test
+     - intake FIFO overflow
 
 Victim handed over at Q. Lines 0 and 1 are cached and dirty, and the fill for
 line 2 returns. Its install takes the way of line 0. An activate of line 0
@@ -422,8 +446,8 @@ lost when the entry is freed. DR-4. After a core reset with a fill
 outstanding, a drain that ends before its response leaves that response to be
 matched by a new entry of the same line.
 
-Engine activates held by hold. Bank 0 allocates an entry for line 0, and its
-fill is requested and accepted. Two records of line 1 take bank 1's input
+Engine activates held by hold. Bank 0 allocates an entry for line 2, and its
+fill is requested and accepted. Two records of line 0 take bank 0's input
 buffer to its hold level, and the window's activate passes through the FIFO.
 The scheduler owes an activate of the fill's row and holds it as it holds
 every other activate, so the controller never answers the fill. No bank
@@ -438,19 +462,21 @@ is passed over once for every request that the queue sends. With the mark,
 the refusal stops all updates until the queue has drained and the install
 has started.
 
-Fill credit from acceptance. A fill request that is loaded and not yet
-accepted is not counted. With one FIFO record in use, a fill request is
-loaded, and the writeback of a victim is presented on the same count. A
-window activate enters the FIFO, the controller accepts the fill, and the
-engine activates of the writeback and of the fill arrive. Four records meet a
-FIFO of three. By the count of the specification, 13 records instead of 12
-can follow the window's 4 at full size, against 16 places.
+Fill credit from acceptance. With the credit taken at the fill request, a
+fill request that is loaded and not yet accepted is not counted. With one
+FIFO record in use, a fill request is loaded, and the writeback of a victim
+is presented on the same count. A window activate enters the FIFO, the
+controller accepts the fill, and the engine activates of the writeback and
+of the fill arrive. Four records meet a FIFO of three. With the credit taken
+at allocation the fill's records are counted from the start of its update,
+and the model passes whether or not the writeback rule counts the loaded
+request.
 
 Full install slot stops updates. Bank 1's input buffer is at its crowded
-level, and bank 0 installs lines 0 and 2 in turn, so a victim waits in the
-writeback buffer. Two engine activates wait in the FIFO and use the whole
-credit. Line 1's fill returns to bank 1 and its install waits for the
-writeback slot. The writeback waits for credit, the FIFO waits for bank 1's
+level, and bank 0 installs lines 2 and 0 in turn, so a victim waits in the
+writeback buffer. A window activate and two engine activates fill the FIFO.
+Line 1's fill returns to bank 1 and its install waits for the writeback
+slot. The writeback waits for a FIFO place, the FIFO waits for bank 1's
 buffer, and bank 1, whose install slot is full, starts no update. When the
 bank updates while its install waits, it drains below the crowded level and
 the FIFO moves.
@@ -461,76 +487,82 @@ installs first and evicts line 0 into the writeback buffer, so line 1's
 install now waits for the writeback slot. The mark stays set, no bank starts
 an update, and the cycle closes as in the previous trace.
 
-Open findings
--------------
+Fill credit taken at the fill request. The FIFO holds two engine activates,
+which use the whole credit, and waits for bank 1, whose input buffer is at
+its crowded level. Both hazard entries are in state fill queued: line 1's
+fill waits for credit, and line 2's waits for the writeback of line 2, which
+waits for credit too. Bank 1 starts no update, because no entry is free.
+Taken when the update starts, the credit is never needed by a fill request,
+so the entries return and bank 1 drains.
 
-Two errors that the hold model found with earlier rules are closed by changes
-to the specification. The intake FIFO overflowed while a fill used credit
-only from its acceptance, and a fill now counts from its load into the port
-register (Counterexamples). The model also deadlocked with an install waiting
-for the writeback slot in a bank whose full install slot stopped its updates,
-while the writeback waited for credit held by FIFO records that waited for
-that bank's crowded input buffer. A bank now starts updates while its install
-waits for writeback room, and such an install neither asks for a reservation
-nor keeps the starved mark set, so the bank drains its buffer and the FIFO
-moves. Both rules are needed once the deadlock below is removed
-(Counterexamples).
+No exempt place. Bank 1's input buffer reaches its crowded level with the
+record that was between A and X, and bank 1 starts an update without the
+credit and allocates an entry for line 1. The FIFO already holds the engine
+activate of line 0's fill, a window activate and the engine activate of line
+2's writeback, which use the window and the credit, and line 1's fill brings
+a fourth record to a FIFO of three.
 
-With the specification's rules the hold model finds no error but a deadlock.
-Without the deadlock test it explores 4,487,918 states in 44 s and reports no
-overflow, no queue or count error and no starved install.
+Fill credit at allocation
+-------------------------
 
-Hazard entries held by fills that lack credit. Bank 0 allocates an entry for
-line 0, whose fill is loaded and accepted. Records of line 1 take bank 1's
-input buffer to one above its crowded level, the last two from the FIFO (a
-window activate, then the engine activate of line 0's fill, moved on the
-registered condition). Bank 0 allocates the second entry for line 2, and both
-fills are answered and installed, the second evicting line 0 into the
-writeback buffer. The freed entries are taken again by bank 1 (line 1) and
-bank 0 (line 0). The engine activates of line 2's fill and of line 0's
-writeback wait in the FIFO. Now both entries wait to load their fill
-requests, and the two FIFO records use the whole credit. Bank 1 holds three
-records, and it starts no update because no hazard entry is free. The FIFO
-waits for bank 1's buffer to fall below its crowded level. Other traces close
-the same cycle through a writeback that waits for credit while the fill of
-its line waits for the writeback. At full size a bank needs four free
-entries, and the FIFO keeps 12 records after draining to the crowded level,
-so the cycle can close there too.
+The specification takes the fill credit when an update starts, so a fill
+request never waits and the entries of a stalled bank always return. An
+update needs room for the fill and the victim of its line, a bank whose input
+buffer is at its crowded level is exempt, and the FIFO has one place for the
+fill of an exempt update beyond the window and the credit. The runs below
+change one rule of the model as given (credit 2, one exempt record, four FIFO
+places, a writeback that waits for a FIFO place beyond the window).
 
-The smallest change found that opens the cycle takes a fill's credit when an
-update starts instead of when the fill request is loaded. Fill requests then
-never wait, so the entries of a stalled bank always return. The records owed
-are the FIFO records, one for each fill whose engine activate has not been
-presented, one for each entry whose install has not started (its victim) and
-one for each writeback whose engine activate has not been presented. An
-update starts only while the records owed leave room for two more within the
-credit. A bank whose input buffer is at its crowded level or above is exempt,
-because the FIFO waits for it to drain, and the FIFO needs one place beyond
-the window and the credit for the fill of an exempt allocation. A writeback
-keeps its credit check. The hold model checks this change with
-``CREDIT_AT_ALLOCATION`` set true:
-
-.. list-table:: Fill credit taken at allocation
+.. list-table:: Variants of the fill credit
    :header-rows: 1
 
-   * - Credit, FIFO places
+   * - Variant
      - States
      - Time (s)
      - Result
-   * - 2, 4
-     - 1,307,318
-     - 12
+   * - As given
+     - 1,669,944
+     - 16
      - no error
-   * - 2, 3
-     - 559,018 before the error
-     - 4
+   * - Credit 3, five FIFO places
+     - 3,215,208
+     - 27
+     - no error
+   * - Writeback waits for the credit
+     - 1,639,492
+     - 13
+     - no error
+   * - Writeback waits for nothing
+     - 285,218 before the error
+     - 2
      - intake FIFO overflow
-   * - 3, 5
-     - 2,924,562
-     - 30
+   * - Writeback waits for nothing, two exempt records, five FIFO places
+     - 1,675,764
+     - 24
+     - no error
+   * - Crowded bank exempt only up to the credit plus the exempt records
+     - 205,046 before the error
+     - 2
+     - deadlock
+   * - Writeback rule without the loaded fill request
+     - 1,669,944
+     - 16
      - no error
 
-If writebacks also skip the credit check the model passes as well, and then
-neither the install priority nor the starved mark needs its change. The FIFO
-depth at full size, which must cover the fills of every exempt bank before it
-falls below the crowded level, is not derived yet.
+Open findings
+-------------
+
+Held to the credit, as the model allows, the writeback deadlocked
+``test=engine_activates`` at full size. The writeback buffer held four
+victims whose writebacks waited for credit while the two FIFOs held 12 and
+14 records. The FIFOs waited for a crowded bank with 28 records, and the
+bank, with three entries free, waited for an install that needed writeback
+room and for fills whose responses waited behind it. With one subchannel,
+two entries and one writeback place the model cannot reach that state, and
+it passes with either rule. A writeback therefore waits only for a FIFO
+place beyond the window.
+
+An exemption limited to the credit plus the exempt records deadlocks in the
+model, so a crowded bank is exempt whatever the records owed. The FIFO depth
+at full size rests on the derivation in the specification (Sizes and
+margins), which the model, with one subchannel, does not check.

@@ -115,7 +115,7 @@ set, tag, counter index and line id are wires of it.
 Intake buffer
 -------------
 
-Each intake has a 16-record FIFO of activate addresses between stages A and
+Each intake has a 28-record FIFO of activate addresses between stages A and
 H. An activate leaves A for H directly while the subchannel's hold register is
 low, the FIFO is empty and no record left the FIFO in the previous cycle.
 Otherwise it is written to the FIFO. The FIFO's head moves into H when, in
@@ -126,12 +126,11 @@ other cycle, so that records reach X with the spacing of the pins.
 
 The FIFO drains above the input buffers' hold level on purpose. A bank that
 waits for free hazard entries holds its buffer at the hold level, and the
-fills that would free the entries can be issued only once the FIFO has room
-for their engine activates. Draining only below the hold level stalls for
-good, with the FIFO full of engine activates, the fills held back by credit
-and the bank short of entries (seen in ``test=engine_activates``). Waiting
-for the queue cannot stall, because the queue drains at the rate limit
-whatever the fills do.
+entries return only after fills whose engine activates may be waiting in the
+FIFO. Draining only below the hold level stalls for good, with the FIFO full
+of engine activates and the bank short of entries (seen in
+``test=engine_activates``). Waiting for the queue cannot stall, because the
+queue drains at the rate limit whatever the fills do.
 
 The FIFO takes the activates that the scheduler still presents after hold
 rises. These are the activates of the response window (at most 4, presented
@@ -141,27 +140,57 @@ never held (interface document, Activate ports). Without them a stall on free
 hazard entries would fill an input buffer, raise hold, stop the activates
 that the outstanding fills need, and never end.
 
-Engine activates are bounded by credit. A fill request is loaded into the
-port register, and a writeback into its port register, only while the fills
-loaded and not yet answered, the writeback presented and not yet accepted,
-and the records of the fuller FIFO (with the one being written) come to at
-most 11 before the new one. A fill counts from its load, not from its
-acceptance, so that a fill waiting at its port and a writeback loaded next
-cannot both take the last credit. Any accepted response answers one fill,
-and when a fill and a writeback could both take the last credit the
-writeback goes first. Each of those can still bring at most one record, so
-neither FIFO holds more than 12 such records besides the 4 of the window.
-
-The hold model still finds a deadlock under these rules (model document,
-Open findings). Hazard entries whose fill requests wait for credit are held
-while the FIFO's records, which use that credit, wait for a crowded bank that
-needs a free entry to start. Taking a fill's credit when the update that
-allocates its entry starts removes it in the model, and is not yet built.
-
 Because activates after a hold rise wait in the FIFO, at most one record of
 each subchannel can reach X after the queue or an input buffer reaches its
 hold level, and the margins below (4 kept queue entries, 8 input buffer
 places) are not used up by the scheduler's response.
+
+Fill credit
+-----------
+
+Engine activates are bounded by the fill credit, which an update takes when
+it starts, because any update may allocate a hazard entry whose fill and
+victim each bring one engine activate. The records owed are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records
+     - Counted
+   * - Intake FIFO records
+     - both FIFOs, with the record being written
+   * - Update at C
+     - 2 for each bank with one
+   * - Allocated hazard entry
+     - 2 from the cycle after C until its fill is answered, then 1 until its install starts
+   * - Writeback buffer
+     - 1 for each slot claimed by an install or holding a line
+   * - Writeback port register
+     - 1 while a writeback is presented and not yet accepted
+
+The count is registered. Each bank has at most one update between its start
+and the cycle in which the count includes it, so a bank starts an update
+only while the count is at most 8, which leaves two records for each of the
+four banks within the credit of 16. Fill requests never wait for credit.
+
+A bank whose input buffer holds 28 records or more starts updates without
+the credit. The FIFOs wait for that bank to drain, and their records may be
+what holds the credit, so without the exemption the bank, its missing hazard
+entries and the FIFO would wait for each other. The earlier rule took the
+credit when a fill request was loaded and deadlocked in that way: hazard
+entries whose fills waited for credit were held while the FIFO's records,
+which used that credit, waited for a crowded bank short of entries
+(model document, Counterexamples).
+
+A writeback is loaded into its port register only while the records of the
+fuller FIFO (with the one being written) and the fills loaded and not yet
+answered come to at most 23, so that its engine activate finds a place
+beyond the response window. Any accepted response answers one loaded fill.
+The writeback does not wait for the credit, which counted its victim when
+the entry was allocated. Held to the credit, the writeback buffer can stay
+full while the FIFOs wait for a crowded bank: the installs that would free
+hazard entries wait for writeback room, and the bank, short of entries,
+never drains (seen in ``test=engine_activates``).
 
 Counter bank
 ------------
@@ -217,6 +246,8 @@ Start rules. A bank starts an operation in a cycle only if all of these hold:
 * for an update: at least four hazard entries are free. Each bank has at
   most one operation between T and C, so four free entries cover every
   allocation that the four banks can make before the count is seen again,
+* for an update: the fill credit allows it, or the bank's input buffer is
+  crowded (see Fill credit),
 * the mitigation queue of the operation's subchannel grants its reservation
   (1 entry for an update, and for an install the number of counters with a
   pending count or a mark, plus two, at most 8),
@@ -377,11 +408,32 @@ Scheduler hold response. The scheduler stops presenting activates, other
 than the engine's own, within ``R`` = 6 cycles of seeing ``actN_hold``. This
 is a requirement on the scheduler, and every margin below rests on it.
 
+Fill credit. An allocated entry owes at most two engine activates, one for
+its fill and one for its victim's writeback, so the 8 entries of
+``HAZARD_ENTRIES`` owe 16 records, which is the credit. A start then needs at
+most 8 records owed, four entries in use when nothing else is owed, and the
+four banks can take the four free entries that the start rules keep, so the
+credit stops no allocation that the free-entry rule allows while the FIFOs
+are empty and no writeback is owed.
+
 Intake FIFO. The window brings at most 4 records (presented in cycles
-``h - 1`` to ``h + 5``, one every other cycle). Engine activates bring at
-most one for each credit, and the credit limit of 12 covers the 8 fills that
-``HAZARD_ENTRIES`` allows, a presented writeback and 3 records. 4 plus 12 is
-the depth of 16.
+``h - 1`` to ``h + 5``, one every other cycle). Updates that start under the
+credit bring at most 16 more. An exempt update may add one fill's engine
+activate beyond the credit. A record that reaches the crowded level from this
+FIFO frees the place that the activate takes, so only records from elsewhere
+need places of their own. Those are the records between the FIFOs and the
+input buffers when the crowded condition rises, at most 4 (see Input buffer
+below), and the other subchannel's window of 4, which may arrive after the
+credit was last checked. 4 plus 16 plus 8 is the depth of 28, about 600
+flops more than the 16 records of the earlier rule.
+
+Two cases are outside this bound. The writeback rule lets a victim take any
+place beyond the window, the 8 exempt places included, so the depth holds
+only while a victim and the fills of exempt updates do not want the same
+places. The bound also takes engine activates to hit in the cache: a run of
+engine activates that each miss in a crowded bank brings two activates for
+each record it takes, and no depth covers that. The hold model checks the
+rules with one subchannel and one way for each set (model document).
 
 Mitigation queue reserve. As derived under Mitigation queue, at most
 ``(R + 2) / 2`` = 4 crossings of one subchannel can be raised at X after hold
