@@ -162,7 +162,7 @@ victim each bring one engine activate. The records owed are:
    * - Update at C
      - 2 for each bank with one
    * - Allocated hazard entry
-     - 2 from the cycle after C until its fill is answered, then 1 until its install starts
+     - 2 from the cycle after C, 1 from the cycle after its fill is answered, none from the cycle after its install starts
    * - Writeback buffer
      - 1 for each slot claimed by an install or holding a line
    * - Writeback port register

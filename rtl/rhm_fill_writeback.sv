@@ -63,6 +63,8 @@ module rhm_fill_writeback (
   logic [2:0]   updates;
   logic [2:0]   allocations;
   logic [6:0]   entry_records_q;
+  logic         answered_q;
+  logic         install_started_q;
   logic [7:0]   owed;
   logic         credit_ok_q;
 
@@ -135,6 +137,9 @@ module rhm_fill_writeback (
   // from the next cycle on, one once its fill is answered and none once its
   // install starts, when the victim's slot claim takes over. The count is
   // registered, so a start needs room for two records for every bank.
+  // Answers and install starts are counted a cycle late, which holds their
+  // records one cycle longer, so that the start and grant logic stays out of
+  // the count's input.
   assign updates = 3'(update_c[0]) + 3'(update_c[1]) + 3'(update_c[2]) + 3'(update_c[3]);
   assign allocations = 3'(allocated[0]) + 3'(allocated[1]) + 3'(allocated[2]) + 3'(allocated[3]);
   assign owed = 8'(intake_level[0]) + 8'(intake_level[1]) + 8'(entry_records_q) + 8'({updates, 1'b0})
@@ -143,9 +148,13 @@ module rhm_fill_writeback (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_records_q <= '0;
+      answered_q <= 1'b0;
+      install_started_q <= 1'b0;
       credit_ok_q <= 1'b0;
     end else begin
-      entry_records_q <= entry_records_q + 7'({allocations, 1'b0}) - 7'(response_install) - 7'(install_start != 4'd0);
+      entry_records_q <= entry_records_q + 7'({allocations, 1'b0}) - 7'(answered_q) - 7'(install_started_q);
+      answered_q <= response_install;
+      install_started_q <= install_start != 4'd0;
       credit_ok_q <= owed <= 8'(FILL_CREDIT - 2 * BANKS);
     end
   end
