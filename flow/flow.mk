@@ -47,7 +47,7 @@ $(FLOW_KEYS)/%.key: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
-.PHONY: synth floorplan gpl place cts grt route eco final early floorplan-check floorplan-check-cases ci picture
+.PHONY: synth floorplan gpl place cts grt route eco final early floorplan-check floorplan-check-cases ci picture layout-picture
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_KEYS)/synth.key
@@ -197,3 +197,8 @@ ci-scan-shift-bad: scan-shift-bad
 picture: $(FLOW_BUILD)/placed.png
 $(FLOW_BUILD)/placed.png: $(FLOW_RESULTS)/3_place.odb flow/picture.py
 	openroad -no_init -no_splash -exit -python flow/picture.py $< $@
+
+# layout picture of the final GDS, with the routing metals drawn
+layout-picture: $(FLOW_BUILD)/layout.png
+$(FLOW_BUILD)/layout.png: $(FLOW_RESULTS)/6_final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@
