@@ -76,6 +76,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
+
+# scan chains by clock leaf, ahead of hold repair
+source [file dirname [info script]]/reorder.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
