@@ -134,12 +134,15 @@ early: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # floorplan and scan targets on the placed design; cells in the notch are judged
 # once legalized, so on 3_place.odb (CHECK_ODB=...) and not on the CI's database
+# The chains take their final order after the tree, so they are judged as built
+# on 4_cts.odb or a later database, where utilization is reported only.
 CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_UTILIZATION ?= 52
 floorplan-check: $(CHECK_ODB)
 	taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 		--odb $(CHECK_ODB) --config flow/config.mk --utilization $(FLOORPLAN_UTILIZATION) \
-		$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),--unlegalized)
+		$(if $(findstring 3_3_place_gp,$(CHECK_ODB)),--unlegalized) \
+		$(if $(filter 4_% 5_% 6_%,$(notdir $(CHECK_ODB))),--after-tree)
 
 # The check must reject each prepared bad case for the reason its first line gives:
 # a DEF against the flow's settings, or a settings file against the placed design.

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--chain-length", type=int, default=CHAIN_LENGTH)
     parser.add_argument("--unlegalized", action="store_true",
                         help="cells are globally placed only, so their overlap with the notch is reported, not judged")
+    parser.add_argument("--after-tree", action="store_true",
+                        help="the clock tree and hold repair have added cells, so utilization is reported, not judged")
     arguments = parser.parse_args()
     if bool(arguments.odb) == bool(arguments.def_file):
         sys.exit("give one of --odb and --def")
@@ -213,8 +215,12 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_l
     print(f"     utilization {utilization:.1f}% of the core L ({core_l / dbu**2:.0f} um2): "
           f"cells {cell_area / dbu**2:.0f} um2 ({len(logic)}), macros {macro_area / dbu**2:.0f} um2 ({len(macros)})")
-    judge("utilization", [] if abs(utilization - arguments.utilization) <= arguments.tolerance else
-          [f"{utilization:.1f}% against {arguments.utilization:.0f}% +- {arguments.tolerance:.0f}"])
+    if arguments.after_tree:
+        print(f"     utilization after the tree is reported only, the target of {arguments.utilization:.0f}% "
+              f"is judged on the placed design")
+    else:
+        judge("utilization", [] if abs(utilization - arguments.utilization) <= arguments.tolerance else
+              [f"{utilization:.1f}% against {arguments.utilization:.0f}% +- {arguments.tolerance:.0f}"])
 
     # keep-outs
     problems = []
