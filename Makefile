@@ -25,7 +25,8 @@ views: $(FLOW_VIEWS)/rhm_engine.lef
 # sign-off
 # The command's verdict and each of the project's own checks are run in turn,
 # and the target fails if any of them failed. The floorplan is judged on the
-# legalized placement and the Vt mix on the final database.
+# legalized placement, and the Vt mix and the scan shift on the final database,
+# whose chains were put in leaf order after the tree.
 SIGNOFF_CHECKS := reset-xcheck vt-mix floorplan-check scan-shift rule-targets clock-skew
 signoff: gds views
 	@passed=0; failed=0; \
@@ -34,7 +35,8 @@ signoff: gds views
 		passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step signoff failed"; fi; \
 	for step in $(SIGNOFF_CHECKS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step CHECK_ODB=$(FLOW_RESULTS)/3_place.odb VT_ODB=$(FLOW_RESULTS)/6_final.odb; then \
+		if $(MAKE) --no-print-directory $$step CHECK_ODB=$(FLOW_RESULTS)/3_place.odb VT_ODB=$(FLOW_RESULTS)/6_final.odb \
+			SCAN_ODB=$(FLOW_RESULTS)/6_final.odb; then \
 			passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -1,6 +1,8 @@
 # scan shift
 # Every chain of the newest stitched database is shifted with scan_en high and
 # both clocks at 10 ns, in Verilator on the netlist written from the database.
+# The chains are relinked in leaf order after the tree, so only 4_cts.odb and
+# later databases carry the chains of the layout.
 SCAN_BUILD ?= $(FLOW_BUILD)/scan_shift
 ifndef SCAN_ODB
 SCAN_STAGES := 6_final 5_route 5_3_fillcell 5_2_route 5_1_grt 4_cts 3_place 3_3_place_gp
