@@ -22,3 +22,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-20,72a74a9,scan_chains,global route,88352,19564,,0.1,0,9.8,0,,"M2 0.55, M3 0.45, M4 0.30 adjustments; 15 extra iterations to clear overflow"
 2026-12-20,72a74a9,detailed_route,detailed route (second build),88352,19564,,,,,0,2770,"after the second router pass (46 + 69 min, 14 threads, peak 34 GB); 22,022 after the first; later passes still running"
 2026-12-20,72a74a9,detailed_route,detailed route (second build),88352,19564,,,,,0,1873,"after the third router pass (44 min); the fourth was running at the time of the record"
+2026-12-20,907ab4e,chain_order,clock tree,81215,19023,,0.7,0,9.0,,,"chains relinked by clock leaf before hold repair; 5,536 hold buffers against 12,007; placed database of the second build"
