@@ -98,6 +98,45 @@ scan-shift`` passes, and ``make scan-shift-bad`` rejects the spoiled chains 3
 and 11. The check also fails a copy of the database whose chain 14 is made to
 end on its synchronizer's first stage.
 
+Global route
+------------
+
+``make grt`` ran on three threads in 37 minutes and left no overflow. Against
+the global route of the earlier database (overflow 0 as well)::
+
+    before: [INFO GRT-0018] Total wirelength: 867929 um, usage 34.10%, 731 hold buffers
+    after:  [INFO GRT-0018] Total wirelength: 882220 um, usage 34.91%, 265 hold buffers
+
+The longer links add 1.6% of wire and 0.8 points of usage. Repair at global
+route found 190 endpoints with hold misses (501 before), but the worst of them
+stood at -154 ps on one link in bank 2 (-64 ps before). It was repaired, and
+the cause was not looked into.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Chain order
+     - Cells
+     - Area with SRAMs (um2)
+     - Setup WNS at SS (ps)
+     - Hold at FF (ps)
+   * - global route
+     - by location
+     - 88,622
+     - 19,586
+     - -6.3
+     - +9.3
+   * - global route
+     - by clock leaf
+     - 81,816
+     - 19,103
+     - -2.5
+     - +10.0
+
+Setup at SS misses by 2.5 ps at global route (TNS -5.2 ps), against 6.3 ps
+before. ``make floorplan-check`` and ``make scan-shift`` pass on 5_1_grt.odb.
+
 Not checked
 -----------
 

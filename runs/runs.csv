@@ -23,3 +23,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-20,72a74a9,detailed_route,detailed route (second build),88352,19564,,,,,0,2770,"after the second router pass (46 + 69 min, 14 threads, peak 34 GB); 22,022 after the first; later passes still running"
 2026-12-20,72a74a9,detailed_route,detailed route (second build),88352,19564,,,,,0,1873,"after the third router pass (44 min); the fourth was running at the time of the record"
 2026-12-20,907ab4e,chain_order,clock tree,81215,19023,,0.7,0,9.0,,,"chains relinked by clock leaf before hold repair; 5,536 hold buffers against 12,007; placed database of the second build"
+2026-12-20,907ab4e,chain_order,global route,81816,19103,,-2.5,-5.2,10.0,0,,"chains in leaf order; 882,220 um of wire against 867,929; 265 hold buffers at this stage against 731"
