@@ -101,13 +101,15 @@ end on its synchronizer's first stage.
 Global route
 ------------
 
-``make grt`` ran on three threads in 37 minutes and left no overflow. Against
-the global route of the earlier database (overflow 0 as well)::
+``make grt`` ran on three threads in 37 minutes and left no overflow::
 
-    before: [INFO GRT-0018] Total wirelength: 867929 um, usage 34.10%, 731 hold buffers
-    after:  [INFO GRT-0018] Total wirelength: 882220 um, usage 34.91%, 265 hold buffers
+    Total            3541039       1236260           34.91%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 882220 um
+    [INFO RSZ-0032] Inserted 265 hold buffers.
 
-The longer links add 1.6% of wire and 0.8 points of usage. Repair at global
+The global route of the earlier database had 867,929 um of wire, 34.10% usage
+and 731 hold buffers, also without overflow. The longer links add 1.6% of wire
+and 0.8 points of usage. Repair at global
 route found 190 endpoints with hold misses (501 before), but the worst of them
 stood at -154 ps on one link in bank 2 (-64 ps before). It was repaired, and
 the cause was not looked into.
