@@ -42,15 +42,6 @@ report_violations routed
 puts "routed router markers $markers"
 set changed 0
 
-# setup
-# Vt swaps keep each cell's footprint and pins, so no wire moves.
-if {[worst max] < 0} {
-  repair_timing -setup -sequence vt_swap -skip_last_gasp -repair_tns 100
-  read_parasitics
-  report_violations swapped
-  set changed 1
-}
-
 # Each signal net's pins with their cells' masters and places. A net whose list
 # differs after an edit loses its wiring and is routed again.
 proc net_pins {block} {
@@ -68,9 +59,12 @@ proc net_pins {block} {
   return $pins
 }
 
-# hold, electrical limits and router markers
-if {[worst min] < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-    || $markers > 0} {
+# setup, hold, electrical limits and router markers
+# Every edit is made inside an incremental global route. A Vt swap made
+# outside one crashed the session in the router's callback (signal 11 in
+# GlobalRouter::addDirtyNet on the routed database).
+if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
+    || [sta::max_capacitance_violation_count] > 0 || $markers > 0} {
   remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
@@ -80,7 +74,11 @@ if {[worst min] < 0 || [sta::max_slew_violation_count] > 0 || [sta::max_capacita
 
   global_route -start_incremental
   repair_design
+  if {[worst max] < 0} {
+    repair_timing -setup -skip_last_gasp -repair_tns 100
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_violations repaired
 
   # Unchanged cells are locked, so that only new and resized cells move. The
   # rule file sets the padding, which lives in this session only.
