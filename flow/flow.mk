@@ -35,7 +35,8 @@ KEY_place := $(call digest,flow/rules.tcl flow/placement.tcl)-$(call settings,de
 KEY_cts := $(call digest,flow/tree.tcl flow/clock.tcl flow/timing.tcl)-$(call settings,clock tree and routing,global route)-$(KEY_place)
 KEY_grt := $(call digest,flow/route.tcl flow/timing.tcl)-$(call settings,global route,detailed route)-$(KEY_cts)
 KEY_route := $(call settings,detailed route,final)-$(KEY_grt)
-KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(KEY_route)
+ECO_REPAIR ?= 1
+KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
 KEY_gds := $(KEY_final)
 KEY_views := $(call digest,flow/setup.tcl flow/views.tcl flow/abstract.tcl constraints/rhm_engine.func.sdc constraints/rhm_engine.shift.sdc)-$(KEY_final)
@@ -94,11 +95,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 
 # The ECO judges the routed database with extracted parasitics and repairs what
 # is left. With nothing to repair it passes the database on unchanged.
+# ECO_REPAIR=0 passes the routed database on unrepaired. The ECO's routing
+# round starts with a full router pass, about 50 minutes on this block.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
+ifeq ($(ECO_REPAIR),0)
+	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
+else
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^eco done' $(FLOW_LOGS)/5_4_eco.log || { rm -f $@; exit 1; }
+endif
 	$(ORFS) do-5_route.sdc
 
 # final database, DEF, netlist, parasitics for each corner and the final report
