@@ -9,13 +9,19 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk reg_clk}]
 
 # scan enable
 # Sign-off holds the enable low in this mode. The flow leaves it free, so that
-# hold repair also covers the shift paths (QN to SI), and times neither the
-# enable nor the chain inputs for setup at the functional period.
+# hold repair also covers the shift paths (QN to SI), and does not time the
+# enable for setup at the functional period.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+  set_false_path -setup -from [get_ports scan_en]
 }
+
+# The chain inputs reach only SI pins, which the scan flops take only with the
+# enable high, and the tester's 5 ns budget does not fit the functional period.
+# The equivalence check with scan_en held at 0 shows that no output or next
+# state depends on them. Shift mode times them.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
