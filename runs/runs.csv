@@ -24,3 +24,8 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-20,72a74a9,detailed_route,detailed route (second build),88352,19564,,,,,0,1873,"after the third router pass (44 min); the fourth was running at the time of the record"
 2026-12-20,907ab4e,chain_order,clock tree,81215,19023,,0.7,0,9.0,,,"chains relinked by clock leaf before hold repair; 5,536 hold buffers against 12,007; placed database of the second build"
 2026-12-20,907ab4e,chain_order,global route,81816,19103,,-2.5,-5.2,10.0,0,,"chains in leaf order; 882,220 um of wire against 867,929; 265 hold buffers at this stage against 731"
+2026-12-20,84e80cd,first_signoff,placement,72555,,54.2,1.4,0,,,,"RTL of e41dc5d, chains stitched by location; ideal clocks"
+2026-12-20,84e80cd,first_signoff,clock tree,87657,,,0.8,0,8.4,,,"12,007 hold buffers"
+2026-12-20,84e80cd,first_signoff,global route,88622,,,-6.3,-6.3,9.3,0,,"867,929 um; 731 more hold buffers"
+2026-12-20,84e80cd,first_signoff,detailed route,88630,19586,,-22.8,-89.1,-6.4,0,6,"four passes and the closing pass, 2 h 57 min on 12 threads, peak 35.2 GB; extracted figures from the ECO stage and the final report"
+2026-12-20,9976fcd,first_signoff,sign-off,88630,19586,,-4070.4,,-2.3,,6,"SIGNOFF FAIL; setup on scan_in paths timed at the tester's budget, 85 slew pins at SS, 6 clock pins over 60 ps at TT; DRC and LVS pass; ECO_REPAIR=0"
