@@ -8,83 +8,90 @@ for a directed refresh (DRFM) when a row reaches the programmed threshold. It is
 closed flat on ASAP7 at 800 MHz on an L-shaped outline whose top-right notch holds
 the scheduler.
 
-![placed rhm_engine](runs/placed.png)
+![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. The flow runs through detailed routing, fill,
-the ECO stage, the final report, GDS and the hand-off views (`make signoff`
-drives it all), and detailed routing of the current netlist is the open step:
-its third router pass left 1,873 violations (`detailed_route`, 72a74a9), and
-no routed database, GDS or full sign-off run has landed yet. Figures below come
-from the commits and runs named in the last column (records in `runs/`).
+The design is not signed off. The first full build went from synthesis to
+GDS and hand-off views, and the whole `signoff run` of it ended in SIGNOFF
+FAIL (run `first_signoff`, 9976fcd, RTL of e41dc5d; record in
+`runs/first_signoff.rst`, figures in `runs/signoff.csv`). Its real misses are
+setup and hold on the scan-input paths, slew on 85 pins at SS, clock slew on 6
+pins at TT, 6 router markers and the coverage run that stopped in the hold
+deadlock. The other failures of that run were pending rows whose checks now
+pass (gate-level simulation, equivalence, RTL against netlist, structure,
+crossings, placement, macros, grid, antenna, power, IR drop, DRC, LVS,
+corners, parasitics), and those rows are gone. The RTL and flow on main are
+newer than that layout (fill credit at allocation, chains in clock-leaf
+order, the ECO and constraint fixes below) and have not been through layout
+yet. Figures below name their run and commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed slack before routing | `core_clk` 1.25 ns at SS, no worse than -62 ps | -6.0 ps (ideal clocks, 5% OCV, 3% uncertainty) | `scan_chains`, 72a74a9 |
-| Slack after clock tree | setup at SS, hold at SS and FF | setup 0.0 ps, hold +9.3 ps at FF | `scan_chains`, 72a74a9 |
-| Global route | no overflow, slack met | overflow 0, setup +0.1 ps, hold +9.8 ps at FF | `scan_chains`, 72a74a9 |
-| Cells | about 50,000 placed, corrected to about 70,000 | 70,653 synthesized, 72,538 placed, 88,352 at global route (11,936 hold buffers) | `scan_chains`, 72a74a9 |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | signoff: setup -4.07 ns on scan-input paths timed at the tester's budget (exception added in 6c0330b), hold -2.3 ps on one scan-input path; the flow's report of core paths: setup -22.8 ps on 7 clock-gate enables | `first_signoff`, 9976fcd |
+| Slew and capacitance | Liberty limits, clock slew 60 ps | 85 pins over 320 ps at SS, 1 at TT; clock slew 72 ps on 6 pins at TT; no capacitance violation | same |
+| Routing | clean, reserved M7 tracks free | 6 markers (M2 end-of-line pair, two M6 signal-to-strap spacings); 689,672 um; 2 h 57 min on 12 threads | same |
+| DRC, LVS, antenna | no error class beyond a stock block's | pass (84 of 418 windows drawn; metal traced to pins, no device deck); no antenna violation | same |
+| IR drop | 3% of the supply from the M9 pins | pass; the flow's own analysis 1.52% VDD, 1.67% VSS | same |
+| Power | reported | 50.6 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
+| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | pass (12 runs from three random starts and all ones) | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 70,653 synthesized, 72,555 placed, 88,630 routed (12,738 hold buffers); 81,215 after the tree with the chains in leaf order | `first_signoff`, 9976fcd; `chain_order`, 907ab4e |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| Starting utilization | 52% of the L | 54.2% placed | `scan_chains`, 72a74a9 |
-| SLVT share | at most 28% of cells | 10.3% at global route (`make vt-mix`) | `scan_chains`, 72a74a9 |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 83 to 464 flops; shift passes through all (`make scan-shift`) | CI at f1487a1 |
-| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | CI at f1487a1 |
-| Split-bank hit rate | 100% of peak | 100% | `signoff --only lock,design,bench,mutants`, f1487a1 |
+| Starting utilization | 52% of the L | 54.2% placed (54.8% at global placement for the RTL of 52be02c) | `first_signoff`; CI at cd9deb3 |
+| SLVT share | at most 28% of cells | 10.2% routed (`make vt-mix`) | `first_signoff` |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 83 to 464 flops; shift passes through all on the final database (`make scan-shift`) | `first_signoff` |
+| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | `first_signoff` |
+| Split-bank hit rate | 100% of peak | 100% | `first_signoff`; same at 52be02c |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same |
-| Protocol models | no error, under 5 minutes each | messages, messages_flow, pipeline: no error (143 to 216 s); hold: deadlock | `make model`, 9c32ea4 |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 97.6 ps at SS, scheduler port registers up to +48.9 ps from the mean (`make clock-skew`) | `scan_chains`, 72a74a9 |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | padding 0 and reserved tracks 0 on the earlier global route; trunk wire needs a routed database | `make rule-targets` |
-| IR drop, DRC, LVS, extracted timing | see the specification | not measured (no routed database) | |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches on the RTL of 02706f3; the run of the older RTL stopped in the hold deadlock | `signoff --only coverage`, 02706f3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `first_signoff`; same at 02706f3 |
+| Protocol models | no error, under 5 minutes each | messages, messages_flow, pipeline, hold: no error (16 to 211 s) | `make model`, 02706f3 |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 129.6 ps at SS, 91.0 ps at FF; scheduler port registers +13.4 to +36.8 ps from the mean at SS (`make clock-skew`) | `first_signoff` |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 981.9 um on M2 to M5 in 528 of 776 trunk nets (miss); unpadded 0 of 26,209; reserved tracks 0 of 739 (`make rule-targets`) | `first_signoff` |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents, the review
-table with both review rounds, the RTL at its final size with the intake
-FIFO, fill credit and starved mark of the second review, the self-checking
-testbench with its reference model (12 runs, 19 s together), constraints for
-the `func` and `shift` modes, the flow to global route on the L outline with
-the power grid, the reserved M7 tracks, the cell padding and 32 scan chains
-stitched by location, and the project's own checks: floorplan and chains,
-scan shift, four-state reset, Vt mix, skew and insertion, and the three rule
-targets, each seen to fail on its bad cases.
+table with both review rounds, the RTL at its planned size with the intake
+FIFO, the fill credit taken at allocation and the starved mark, the
+self-checking testbench with its reference model (12 runs, 19 s together,
+passing at gate level from random starts), constraints for the `func` and
+`shift` modes, the flow to GDS and views on the L outline with the power
+grid, the reserved M7 tracks, the cell padding and 32 scan chains, and the
+project's own checks: floorplan and chains, scan shift, four-state reset, Vt
+mix, skew and insertion, and the three rule targets, each seen to fail on its
+bad cases.
 
 Open:
 
-- Detailed routing, fill, ECO, final report, GDS, views and the full
-  sign-off run. The stages are scripted (`make route eco final gds views`,
-  `make signoff`); a first router pass on the earlier database took 74 min
-  on 8 threads and left 39,552 violations on M2 and M3, so the global
-  router now has less capacity there. On the current database three passes
-  on 14 threads (46, 69 and 44 min, 34 GB) left 22,022, 2,770 and 1,873
-  violations, most of the rest M2 end-of-line keep-out and M6 spacing.
-- The hold model deadlocks (`make model` fails at `hold`): hazard entries
-  whose fills wait for credit are held while the intake FIFO's records wait
-  for a crowded bank that is short of entries. Taking the credit when the
-  allocating update starts removes it in the model and is not built. The
-  RTL is therefore not ready to freeze. At the current placed standard-cell
-  area (10,847 um2) and macro area (7,063 um2), 52% gives a core L of about
-  34,440 um2, which at the present aspect is a box of about 192.5 x 217.5 um
-  (die); the outline stays 189.00 x 213.57 um until the freeze.
-- The clock tree is the tree builder's from the root at the notch corner,
-  not the plan's hand-placed trunk. This OpenROAD has no per-net layer
-  range, so the global router's clock range (M6 to M7 for clock nets that
-  drive no register or clock gate) stands in for the clock-layer rule.
-- Hold on the chain links costs 11,936 buffers; ordering each chain by clock
-  leaf after the tree was not tried. The scheduler's port registers lie up
-  to 49 ps after the mean clock arrival at SS.
+- The routed build misses timing and slew (table above). The ECO stage
+  repairs them by estimate (setup +2.9 ps, hold +10.0 ps, 21 slew pins), but
+  its routing round starts with a full router pass of about 50 minutes, so
+  that build ran with `ECO_REPAIR=0`. The next build runs it.
+- The RTL is not ready to freeze. The fill credit at allocation (52be02c)
+  passes the hold model, the bench, coverage and mutants, but has not been
+  through layout, and the intake FIFO depth of 28 rests on a derivation that
+  leaves out two cases (`hold-model`). At the routed standard-cell area
+  (12,523 um2 with taps) and macro area (7,063 um2), 52% would give a core L
+  of about 37,670 um2; the outline stays 189.00 x 213.57 um until the freeze.
+- Clock trunk wire on M2 to M5 (982 um): the global router's clock layer
+  range (M6 to M7 for nets above the leaves) is the only control, and this
+  OpenROAD has no per-net layer range for the detailed router. The tree is
+  the tree builder's, not the plan's hand-placed trunk.
+- The chains in clock-leaf order cut the tree's hold buffers from 12,007 to
+  5,536 (`chain_order`); they are not yet in a routed build.
 
 Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
 port sequence shows them. The locked planned size (`cells = 100000`) differs
-from the statement of work's estimate. CI (`make ci`) on a clean clone with
-an empty HOME passed 9 steps, 0 failed, in 27 min 4 s at f1487a1, beside a
-14-thread detailed route on the same machine (18 min 4 s at 72a74a9 with
-less load).
+from the statement of work's estimate (`locked-cells`). Verilator returned an
+associative array's random default from a conditional read in the bench's
+controller under random starts; the read is now spelt out (6761634). CI
+(`make ci`) on a clean clone with an empty HOME passed 9 steps, 0 failed, in
+25 min 25 s at 52be02c, beside the detailed route on the same machine.
 
 ## Layout of the repository
 
@@ -114,7 +121,8 @@ folder.
 | `make bench` | `signoff run signoff/rhm_engine.toml --only lock,design,bench` |
 | `make model` | the three protocol models under rumur (`model-counterexamples` shows the earlier rules failing) |
 | `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow to each stage, into `build/flow`; views into `build/flow/views` |
-| `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks |
+| `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks (`ECO_REPAIR=0` passes the routed database on unrepaired) |
+| `make layout-picture` | a PNG of the final GDS's routing metals |
 | `make reset-xcheck`, `make vt-mix`, `make scan-shift`, `make rule-targets`, `make clock-skew` | four-state reset simulation in Icarus, Vt count, shift through every chain, the three rule targets on the routed database, and skew and insertion; each has a `-bad` target that must fail |
 | `make lint`, `make sram-model-test` | Verilator lint, and the SRAM model test that must fail on the kit's OR-ing model |
 
