@@ -186,7 +186,11 @@ constraints as sign-off reads them: with ``scan_en`` held at 0 by case
 analysis they kept the paths from ``scan_in`` to the SI pins timed at the
 tester's 5 ns budget, because a scan flop's SI setup check does not follow
 its enable. 6c0330b makes those paths false for setup in every reading of
-the functional constraints. The core paths' setup miss of -22.8 ps, the
+the functional constraints. With it, ``signoff run --only slack`` on the
+same layout reads what the flow's report reads::
+
+    fail setup/func/SS: -0.022816 ns (at least 0), u_bank[3].u_logic.c_tag_q[8]$_DFF_P_/QN to u_hazard_table.g_entry[5].u_entry.g_counter[4].u_gate.u_icg/ENA; 7 of 29890 endpoints miss, by 0.08908 ns in all
+    fail hold/func/FF: -0.002335 ns (at least 0), scan_in[6] to u_bank[0].u_logic.u_buffer.g_entry[31].word_q[18]$_DFF_P_/SI; 1 of 29920 endpoints miss The core paths' setup miss of -22.8 ps, the
 hold miss, the slew and the router markers are what the ECO would have
 repaired.
 

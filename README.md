@@ -28,7 +28,7 @@ yet. Figures below name their run and commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | signoff: setup -4.07 ns on scan-input paths timed at the tester's budget (exception added in 6c0330b), hold -2.3 ps on one scan-input path; the flow's report of core paths: setup -22.8 ps on 7 clock-gate enables | `first_signoff`, 9976fcd |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | setup -4.07 ns on 31 scan-input paths timed at the tester's budget; with the exception of 6c0330b, -22.8 ps on 7 clock-gate enables (`signoff --only slack`, 6c0330b); hold -2.3 ps on one scan-input path | `first_signoff`, 9976fcd |
 | Slew and capacitance | Liberty limits, clock slew 60 ps | 85 pins over 320 ps at SS, 1 at TT; clock slew 72 ps on 6 pins at TT; no capacitance violation | same |
 | Routing | clean, reserved M7 tracks free | 6 markers (M2 end-of-line pair, two M6 signal-to-strap spacings); 689,672 um; 2 h 57 min on 12 threads | same |
 | DRC, LVS, antenna | no error class beyond a stock block's | pass (84 of 418 windows drawn; metal traced to pins, no device deck); no antenna violation | same |
