@@ -91,7 +91,8 @@ from the statement of work's estimate (`locked-cells`). Verilator returned an
 associative array's random default from a conditional read in the bench's
 controller under random starts; the read is now spelt out (6761634). CI
 (`make ci`) on a clean clone with an empty HOME passed 9 steps, 0 failed, in
-25 min 25 s at 52be02c, beside the detailed route on the same machine.
+21 min 44 s at cd9deb3; later commits change only the README, the pending
+list and runs/.
 
 ## Layout of the repository
 
