@@ -15,7 +15,10 @@ set obs [string first "\n  OBS\n" $text]
 if {$obs < 0} {
   utl::error FLW 972 "The stock abstract has no obstructions."
 }
-set layers [regexp -all -inline -line {^\s*LAYER (\S+) ;} [string range $text $obs end]]
+set layers {}
+foreach {line layer} [regexp -all -inline -line {^\s*LAYER (\S+) ;} [string range $text $obs end]] {
+  if {[[[ord::get_db_tech] findLayer $layer] getType] eq "ROUTING"} { lappend layers $layer }
+}
 
 # outline
 set die [$block getDieArea]
@@ -40,6 +43,27 @@ set openings [lsort -integer -index 0 $openings]
 if {[llength $openings] == 0} {
   utl::error FLW 973 "The database has no reserved M7 tracks."
 }
+dict set cuts M7 $openings
+
+# supply pins
+# The M9 straps are the supply pins, and the processor's straps land on them,
+# so the M9 obstruction leaves each strap's column open. The block has no
+# other M9 shape.
+set m9 [[ord::get_db_tech] findLayer M9]
+set straps {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] ne $m9} continue
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  utl::error FLW 975 "The database has no M9 supply pins."
+}
+dict set cuts M9 [lsort -integer -index 0 $straps]
 
 proc microns {value} {
   return [format %.4f [expr {$value / double($::dbu)}]]
@@ -48,7 +72,7 @@ proc microns {value} {
 set lef [open $::env(VIEWS_DIR)/rhm_engine.lef w]
 puts -nonewline $lef [string range $text 0 $obs]
 puts $lef "  OBS"
-foreach {line layer} $layers {
+foreach layer $layers {
   if {$layer eq "M7"} {
     puts $lef "    LAYER M7 DESIGNRULEWIDTH [microns [$m7 getWidth]] ;"
   } else {
@@ -57,10 +81,10 @@ foreach {line layer} $layers {
   foreach rect $outline {
     lassign $rect x0 y0 x1 y1
     set left $x0
-    if {$layer eq "M7"} {
-      foreach opening $openings {
+    if {[dict exists $cuts $layer]} {
+      foreach opening [dict get $cuts $layer] {
         lassign $opening open_left open_bottom open_right open_top
-        if {$open_bottom > $y0 || $open_top < $y1 || $open_right <= $x0 || $open_left >= $x1} continue
+        if {$open_bottom >= $y1 || $open_top <= $y0 || $open_right <= $x0 || $open_left >= $x1} continue
         if {$open_left > $left} {
           puts $lef "     RECT [microns $left] [microns $y0] [microns $open_left] [microns $y1] ;"
         }
@@ -78,3 +102,4 @@ puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
 utl::info FLW 974 "Abstract written with [llength $openings] reserved M7 tracks open."
+puts "abstract written"
