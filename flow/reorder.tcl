@@ -3,8 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Chains were stitched by location before the tree existed, so most links join
 # flops on different leaves and hold repair pays for the skew between them.
-# Each chain keeps its flops and ports and is ordered here by the net on each
-# flop's clock pin instead.
+# The core flops are dealt out again here, whole leaves at a time, into chains
+# of equal length, and each chain is ordered by the net on each flop's clock pin.
 
 proc buffer_cell {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -175,6 +175,53 @@ foreach pin [get_pins */CLK] {
   dict set arrival [[$iterm getNet] getName] [get_property $pin arrival_min_rise]
 }
 
+# chains by port height
+proc port_height {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set heights {}
+for {set chain 0} {$chain < $register_chain} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  lappend heights [list [expr {[port_height $scan_in] + [port_height $scan_out]}] $chain]
+}
+set core_chains [lmap pair [lsort -integer -index 0 $heights] { lindex $pair 1 }]
+
+# core flops by leaf
+# Leaves are taken from the bottom up by the centre of their flops, and each
+# leaf's flops from the bottom up, so that the chains follow the bands of the
+# stitching. The sequence is cut into equal lengths in the order of the port
+# heights, and only the leaf at a cut is shared by two chains.
+set leaves {}
+foreach chain $core_chains {
+  foreach inst [lindex [dict get $chains $chain] 0] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list {*}[inst_centre $inst] $inst]
+  }
+}
+set centres {}
+dict for {leaf points} $leaves {
+  set count [llength $points]
+  set x [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $count}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}]
+  lappend centres [list $y $x $leaf]
+}
+set sequence {}
+foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+  lappend sequence {*}[lmap point [lsort -integer -index 1 [dict get $leaves [lindex $centre 2]]] { lindex $point 2 }]
+}
+
+set members {}
+set core_count [llength $sequence]
+set band_count [llength $core_chains]
+set first 0
+for {set band 0} {$band < $band_count} {incr band} {
+  set size [expr {$core_count / $band_count + ($band < $core_count % $band_count)}]
+  dict set members [lindex $core_chains $band] [lrange $sequence $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+dict set members $register_chain [lindex [dict get $chains $register_chain] 0]
+
 # order by leaf
 # Groups are visited nearest first from the scan-in end. The group nearest the
 # tap is kept for last so that the chain comes back to its scan_out buffer.
@@ -183,17 +230,14 @@ foreach pin [get_pins */CLK] {
 # ps of the difference, about the wire of the hold buffers it would need, so
 # the chain runs from late leaves to early ones where it can.
 set late_cost [expr {6 * $dbu}]
-set total_before 0
-set total_after 0
-set changes_before 0
-set changes_after 0
+set orders {}
 dict for {chain record} $chains {
   lassign $record flops start links tap
   set here [net_point $start]
   set end [inst_centre [$tap getInst]]
 
   set groups {}
-  foreach inst $flops {
+  foreach inst [dict get $members $chain] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list {*}[inst_centre $inst] $inst]
   }
   set last ""
@@ -271,28 +315,54 @@ dict for {chain record} $chains {
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
 
-  if {[lsort [lmap inst $order { $inst getName }]] ne [lsort [lmap inst $flops { $inst getName }]]} {
-    utl::error FLW 978 "Chain $chain lost or gained flops in the new order."
-  }
+  dict set orders $chain $order
+}
 
-  # relink
-  # Each flop's scan input moves to the link net of the flop now ahead of it.
-  # The first flop keeps the chain's input net, and the tap takes the last link.
-  set link_of {}
+set old_names [lsort [concat {*}[lmap {chain record} $chains { lmap inst [lindex $record 0] { $inst getName } }]]]
+set new_names [lsort [concat {*}[lmap {chain order} $orders { lmap inst $order { $inst getName } }]]]
+if {$new_names ne $old_names} {
+  utl::error FLW 978 "The chains lost or gained flops in the new order."
+}
+
+# relink
+# Each flop keeps its own link net, which moves with it to the flop now behind
+# it, in whichever chain. Every scan input and tap is cut loose first, since a
+# link net can pass from one chain to another.
+set link_of {}
+dict for {chain record} $chains {
+  lassign $record flops start links tap
   foreach inst $flops link $links {
     dict set link_of [$inst getName] $link
-  }
-  foreach inst $order {
     [$inst findITerm SI] disconnect
   }
   $tap disconnect
+}
+dict for {chain record} $chains {
+  lassign $record flops start links tap
   set net $start
-  foreach inst $order {
+  foreach inst [dict get $orders $chain] {
     [$inst findITerm SI] connect $net
     set net [dict get $link_of [$inst getName]]
   }
   $tap connect $net
+}
 
+# Lengths and parities follow the new membership.
+set total_before 0
+set total_after 0
+set changes_before 0
+set changes_after 0
+dict for {chain record} $chains {
+  lassign $record flops start links tap
+  set order [dict get $orders $chain]
+  set length [llength $order]
+  set property [odb::dbStringProperty_find $block "scan_chain_$chain"]
+  if {$property eq "NULL"} {
+    utl::error FLW 985 "Chain $chain has no scan_chain_$chain record."
+  }
+  $property setValue "$length [expr {$length % 2}]"
+
+  set end [inst_centre [$tap getInst]]
   set old_wire [chain_wire [concat [list [net_point $start]] [lmap inst $flops { inst_centre $inst }] [list $end]]]
   set new_wire [chain_wire [concat [list [net_point $start]] [lmap inst $order { inst_centre $inst }] [list $end]]]
   set old_changes [leaf_changes $flops]
@@ -301,8 +371,8 @@ dict for {chain record} $chains {
   incr total_after $new_wire
   incr changes_before $old_changes
   incr changes_after $new_changes
-  utl::info FLW 979 [format "Chain %d: %d flops, leaf changes %d to %d, chain wire %.0f to %.0f um." \
-    $chain [llength $order] $old_changes $new_changes [expr {double($old_wire) / $dbu}] [expr {double($new_wire) / $dbu}]]
+  utl::info FLW 979 [format "Chain %d: %d to %d flops, leaf changes %d to %d, chain wire %.0f to %.0f um." \
+    $chain [llength $flops] $length $old_changes $new_changes [expr {double($old_wire) / $dbu}] [expr {double($new_wire) / $dbu}]]
 }
-utl::info FLW 980 [format "Chains ordered by clock leaf: leaf changes %d to %d, chain wire %.0f to %.0f um." \
+utl::info FLW 980 [format "Chains dealt out by clock leaf: leaf changes %d to %d, chain wire %.0f to %.0f um." \
   $changes_before $changes_after [expr {double($total_before) / $dbu}] [expr {double($total_after) / $dbu}]]
