@@ -70,10 +70,10 @@
       "+test=core_reset",
       "+test=registers",
       "+test=rate",
-      "+test=random +seed=1",
-      "+test=random +seed=2 +seeds=2",
+      "+test=random +seed=1 +seeds=3",
       "+test=engine_activates",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=hold_victim,hold_engine_misses"
     ]
   },
   "spec": "doc/plan.rst",

@@ -18,9 +18,11 @@ module rhm_engine_tb;
   logic         reg_rst_n = 1'b0;
   logic         act0_valid;
   logic [23:0]  act0_addr;
+  logic         act0_engine;
   logic         act0_hold;
   logic         act1_valid;
   logic [23:0]  act1_addr;
+  logic         act1_engine;
   logic         act1_hold;
   logic         drfm0_valid;
   logic         drfm0_ready;
@@ -120,6 +122,7 @@ module rhm_engine_tb;
     .act_hold   (act0_hold),
     .act_valid  (act0_valid),
     .act_addr   (act0_addr),
+    .act_engine (act0_engine),
     .drfm_ready (drfm0_ready)
   );
 
@@ -129,6 +132,7 @@ module rhm_engine_tb;
     .act_hold   (act1_hold),
     .act_valid  (act1_valid),
     .act_addr   (act1_addr),
+    .act_engine (act1_engine),
     .drfm_ready (drfm1_ready)
   );
 
@@ -176,8 +180,12 @@ module rhm_engine_tb;
     .rate_epoch      (rate_epoch),
     .act0_valid      (act0_valid),
     .act0_addr       (act0_addr),
+    .act0_engine     (act0_engine),
+    .act0_hold       (act0_hold),
     .act1_valid      (act1_valid),
     .act1_addr       (act1_addr),
+    .act1_engine     (act1_engine),
+    .act1_hold       (act1_hold),
     .drfm0_valid     (drfm0_valid),
     .drfm0_ready     (drfm0_ready),
     .drfm0_req       (drfm0_req),
@@ -274,6 +282,10 @@ module rhm_engine_tb;
   end
 
   task automatic conclude();
+    if (intake_probed)
+      $display("intake FIFO peak %0d and %0d of %0d, input buffer peak %0d %0d %0d %0d of %0d",
+               probe_intake_peak[0], probe_intake_peak[1], rhm_pkg::INTAKE_DEPTH, probe_buffer_peak[0],
+               probe_buffer_peak[1], probe_buffer_peak[2], probe_buffer_peak[3], rhm_pkg::BUFFER_DEPTH + 1);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -569,9 +581,12 @@ module rhm_engine_tb;
     /* verilator unroll_disable */
     foreach (addrs[index])
       read_register(addrs[index], value[index]);
-    if (value[0] != 32'(u_board.counted[0]) || value[1] != 32'(u_board.counted[1]))
-      fail($sformatf("ACT_COUNT0/1 read %0d and %0d, activates counted %0d and %0d",
-                     value[0], value[1], u_board.counted[0], u_board.counted[1]));
+    // activates outside the hold rules may be dropped, the others never
+    for (int sub = 0; sub < 2; sub++)
+      if (value[sub] > 32'(u_board.counted[sub]) || value[sub] < 32'(u_board.admitted[sub]) ||
+          (u_board.outside[sub] == 0 && value[sub] != 32'(u_board.counted[sub])))
+        fail($sformatf("ACT_COUNT%0d reads %0d, activates presented %0d, %0d of them within the hold rules",
+                       sub, value[sub], u_board.counted[sub], u_board.admitted[sub]));
     if (value[2] != 32'(u_board.accepted[0]) || value[3] != 32'(u_board.accepted[1]))
       fail($sformatf("DRFM_COUNT0/1 read %0d and %0d, requests accepted %0d and %0d",
                      value[2], value[3], u_board.accepted[0], u_board.accepted[1]));
@@ -602,6 +617,7 @@ module rhm_engine_tb;
   task automatic check_part();
     settle();
     check_statistics();
+    u_board.check_counted();
     u_board.final_check(flushed_at_end, u_ctrl.dram, u_ctrl.owned);
   endtask
 
@@ -2665,6 +2681,109 @@ module rhm_engine_tb;
     intake_round(1);
   endtask
 
+  // intake FIFO bound: a victim against the fills of exempt updates, and engine activates that miss
+
+  // rows of eight lines in one set of counter bank 0 hold the counter region, so that every engine
+  // activate misses and its install evicts a dirty line
+  task automatic crowd_region(input int set_index);
+    logic [21:0] line;
+    /* verilator unroll_disable */
+    for (int sub = 0; sub < 2; sub++) begin
+      u_ctrl.region_rows[sub].delete();
+      for (int counter = 0; counter < 8; counter++) begin
+        line = compose_line(sub[0], 1'b1, 3'd7, 2'd1, 2'd0, 7'(set_index), 6'(50 + counter));
+        u_ctrl.region_rows[sub].push_back(row_in(line, counter));
+      end
+    end
+  endtask
+
+  task automatic report_engine_activates(input string phase);
+    $display("%s: %0d engine activates presented, %0d of them while hold stopped other activates", phase,
+             u_sched0.engine_presented + u_sched1.engine_presented, u_sched0.engine_in_hold + u_sched1.engine_in_hold);
+  endtask
+
+  // Fill requests are taken one in ten cycles, so the entries of exempt updates wait in fill queued,
+  // which the writeback rule does not count, while victims take their places in the intake FIFO.
+  task automatic test_hold_victim();
+    bit stuck;
+    start();
+    configure(random_keys(), 34'h0_0700_0000, 3, 8, 4, 2'b01);
+    place_region();
+    u_ctrl.close_rows(1, 0);
+    u_ctrl.set_latency(60, 120);
+    u_ctrl.set_ready(10, 100);
+    fork
+      miss_burst(0, 120, 8);
+      miss_burst(1, 120, 8);
+    join
+    drain_schedulers("victims against exempt fills", 40_000, stuck);
+    report_engine_activates("victims against exempt fills");
+    if (u_sched0.engine_in_hold + u_sched1.engine_in_hold == 0)
+      fail("bench: no engine activate was presented while hold stopped the others");
+    if (stuck)
+      conclude();
+    u_ctrl.set_ready(100, 100);
+  endtask
+
+  // engine activates to lines of the crowded bank, each a miss that brings a fill and a victim
+  task automatic test_hold_engine_misses();
+    bit stuck;
+    int ready;
+    int latency;
+    int misses;
+    ready = 100;
+    latency = 190;
+    misses = 160;
+    void'($value$plusargs("hold_ready=%d", ready));
+    void'($value$plusargs("hold_latency=%d", latency));
+    void'($value$plusargs("hold_misses=%d", misses));
+    start();
+    configure(random_keys(), 34'h0_0800_0000, 3, 8, 4, 2'b01);
+    crowd_region(100);
+    u_ctrl.close_rows(1, 0);
+    u_ctrl.set_latency(latency, latency + 20);
+    u_ctrl.set_ready(ready, 100);
+    fork
+      miss_burst(0, misses, 8);
+      miss_burst(1, misses, 8);
+    join
+    drain_schedulers("engine activates missing in a crowded bank", 40_000, stuck);
+    report_engine_activates("engine activates missing in a crowded bank");
+    if (stuck)
+      conclude();
+    u_ctrl.set_ready(100, 100);
+  endtask
+
+  // failing case: the scheduler of subchannel 0 goes on presenting through hold, and an engine
+  // activate finds the intake FIFO full
+  task automatic test_hold_ignored();
+    logic [21:0] line;
+    logic [23:0] row;
+    start();
+    configure(random_keys(), 34'h0_0900_0000, 1, 1, 4, 2'b01);
+    place_region();
+    line = compose_line(0, 1'b0, 3'd1, 2'd1, 2'd1, 7'd40, 6'd9);
+    row = row_in(line, 0);
+    send(0, row);
+    settle();
+    write_register(RATE_LIMIT, 0);
+    u_ctrl.close_rows(1, 0);
+    u_ctrl.hold_rows(0, 1);
+    send(0, row_in(compose_line(0, 1'b0, 3'd2, 2'd1, 2'd2, 7'd41, 6'd9), 0));
+    for (int index = 0; index < 11; index++)
+      send(0, row);
+    cycles(30);
+    if (!act0_hold)
+      fail("bench: act0_hold low with 12 requests queued and the rate closed");
+    u_sched0.ignore_hold = 1;
+    for (int index = 0; index < rhm_pkg::INTAKE_DEPTH + 1; index++)
+      send(0, row);
+    u_ctrl.hold_rows(0, 0);
+    cycles(40);
+    u_sched0.ignore_hold = 0;
+    write_register(RATE_LIMIT, 4);
+  endtask
+
   task automatic seed_draws();
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
@@ -2688,11 +2807,34 @@ module rhm_engine_tb;
     end
   endtask
 
+  // +test= may name several tests, separated by commas, each checked before the next one's reset
+  task automatic run_tests(input string names);
+    string name;
+    int    first;
+    first = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == ",") begin
+        name = names.substr(first, index - 1);
+        if (first != 0) begin
+          check_part();
+          flushed_at_end = 0;
+        end
+        run_test(name);
+        first = index + 1;
+      end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     seed_draws();
-    case (test_name)
+    run_tests(test_name);
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":   test_workload();
       "latency":    test_latency();
       "misses":     test_misses();
@@ -2704,9 +2846,11 @@ module rhm_engine_tb;
       "random":     test_random_seeds();
       "engine_activates": test_engine_activates();
       "review_cases": test_review_cases();
-      default: fail($sformatf("unknown test %s", test_name));
+      "hold_victim": test_hold_victim();
+      "hold_engine_misses": test_hold_engine_misses();
+      "hold_ignored": test_hold_ignored();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

@@ -26,6 +26,12 @@ package rhm_tb_pkg;
 
   int errors = 0;
 
+  // set by the probes bound into the intake and input buffers, which the RTL alone has
+  bit          intake_probed = 0;
+  logic [23:0] counted_records[2][$];
+  int          probe_intake_peak[2] = '{0, 0};
+  int          probe_buffer_peak[4] = '{0, 0, 0, 0};
+
   // an engine activate that the controller needs before it answers a fill or takes a writeback
   typedef struct {
     logic        sub;

@@ -4,6 +4,7 @@ module rhm_tb_scheduler (
   input  logic        act_hold,
   output logic        act_valid,
   output logic [23:0] act_addr,
+  output logic        act_engine,
   output logic        drfm_ready
 );
 
@@ -33,15 +34,18 @@ module rhm_tb_scheduler (
   longint      opened[$];
   longint      engine_presented = 0;
   longint      engine_in_hold = 0;
+  bit          ignore_hold = 0;
 
   initial begin
     act_valid = 1'b0;
     act_addr = '0;
+    act_engine = 1'b0;
     drfm_ready = 1'b1;
   end
 
+  // ignore_hold breaks the response rule, for the bench's own failing case
   function automatic bit hold_allows();
-    return !(act_hold && (&hold_history));
+    return ignore_hold || !(act_hold && (&hold_history));
   endfunction
 
   task automatic push(input logic [23:0] addr);
@@ -113,6 +117,7 @@ module rhm_tb_scheduler (
     spacing_ok = cycle + 1 - last_sent >= 2;
     hold_history <= {hold_history[RESPONSE-3:0], act_hold};
     act_valid <= 1'b0;
+    act_engine <= 1'b0;
     drfm_ready <= ready_percent >= 100 ? 1'b1 : pick(ready_state, 100) < ready_percent;
     if (poking && poke_stamp < cycle) begin
       act_valid <= 1'b1;
@@ -121,6 +126,7 @@ module rhm_tb_scheduler (
       last_sent = cycle + 1;
     end else if (spacing_ok && engine_waiting.size() != 0 && engine_stamps[0] < cycle) begin
       act_valid <= 1'b1;
+      act_engine <= 1'b1;
       act_addr <= engine_waiting[0].addr;
       opened.push_back(engine_waiting[0].ticket);
       void'(engine_waiting.pop_front());

@@ -14,8 +14,12 @@ module rhm_tb_scoreboard (
   input  int           rate_epoch,
   input  logic         act0_valid,
   input  logic [23:0]  act0_addr,
+  input  logic         act0_engine,
+  input  logic         act0_hold,
   input  logic         act1_valid,
   input  logic [23:0]  act1_addr,
+  input  logic         act1_engine,
+  input  logic         act1_hold,
   input  logic         drfm0_valid,
   input  logic         drfm0_ready,
   input  logic [24:0]  drfm0_req,
@@ -37,6 +41,9 @@ module rhm_tb_scoreboard (
   // input buffer, and 16 in the intake buffer and one in each of stages A and H of both subchannels
   localparam int UNSERVED = 69;
 
+  // the scheduler's hold response R
+  localparam int RESPONSE = 6;
+
   typedef logic [24:0] row_t;
 
   typedef struct {
@@ -50,6 +57,12 @@ module rhm_tb_scoreboard (
     logic [24:0] req;
     longint      cycle;
   } drfm_t;
+
+  typedef struct {
+    logic [23:0] addr;
+    longint      cycle;
+    bit          admitted;
+  } presented_t;
 
   // per row: counted activates, preloaded stored count, requests issued
   int           acts[row_t];
@@ -73,6 +86,15 @@ module rhm_tb_scoreboard (
   logic [23:0] order1[$];
   bit     was_valid[2] = '{0, 0};
   bit     was_ready[2] = '{0, 0};
+
+  // activates presented while counting, in order, until the intake probe sees them reach stage H
+  presented_t presented_log[2][$];
+  int         hold_run[2] = '{0, 0};
+  longint     admitted[2] = '{0, 0};
+  longint     outside[2] = '{0, 0};
+  longint     outside_lost[2] = '{0, 0};
+  longint     matched[2] = '{0, 0};
+  bit         probe_noted = 0;
 
   function automatic int limit();
     return threshold == 0 ? 1 : int'(threshold);
@@ -110,6 +132,14 @@ module rhm_tb_scoreboard (
     issued_total = 0;
     issue_times0.delete();
     issue_times1.delete();
+    foreach (presented_log[sub]) begin
+      presented_log[sub].delete();
+      counted_records[sub].delete();
+    end
+    admitted = '{0, 0};
+    outside = '{0, 0};
+    outside_lost = '{0, 0};
+    matched = '{0, 0};
   endtask
 
   // every count is zero: start the books again under a new threshold
@@ -151,6 +181,58 @@ module rhm_tb_scoreboard (
     if (recent[bank_of(addr)].size() > UNSERVED)
       void'(recent[bank_of(addr)].pop_front());
     counted[sub]++;
+  endtask
+
+  // An activate is admitted if it is an engine activate, or if hold was low in one of
+  // the R + 1 cycles up to its own. Outside that the engine may drop it.
+  task automatic present(input logic sub, input logic [23:0] addr, input bit engine);
+    presented_t entry;
+    entry.addr = addr;
+    entry.cycle = cycle;
+    entry.admitted = engine || hold_run[sub] <= RESPONSE;
+    presented_log[sub].push_back(entry);
+    if (entry.admitted)
+      admitted[sub]++;
+    else
+      outside[sub]++;
+  endtask
+
+  task automatic lose(input logic sub, input presented_t entry);
+    if (entry.admitted)
+      fail($sformatf("activate %h presented on act%0d in cycle %0d within the hold rules was never counted",
+                     entry.addr, sub, entry.cycle));
+    else
+      outside_lost[sub]++;
+  endtask
+
+  // records reach stage H in the order presented, so every activate passed over was lost
+  task automatic match_counted(input logic sub, input logic [23:0] addr);
+    while (presented_log[sub].size() != 0 && presented_log[sub][0].addr != addr)
+      lose(sub, presented_log[sub].pop_front());
+    if (presented_log[sub].size() == 0)
+      fail($sformatf("cycle %0d: activate %h counted on subchannel %0d was not presented while counting", cycle,
+                     addr, sub));
+    else begin
+      void'(presented_log[sub].pop_front());
+      matched[sub]++;
+    end
+  endtask
+
+  // after the engine has settled, whatever is still in the log was never counted
+  task automatic check_counted();
+    if (!intake_probed) begin
+      if (!probe_noted)
+        $display("note: no intake probe in this build, so activates are checked by ACT_COUNT alone");
+      probe_noted = 1;
+      foreach (presented_log[sub])
+        presented_log[sub].delete();
+      return;
+    end
+    for (int sub = 0; sub < 2; sub++)
+      while (presented_log[sub].size() != 0)
+        lose(sub[0], presented_log[sub].pop_front());
+    $display("intake: %0d and %0d activates counted, %0d and %0d outside the hold rules, %0d and %0d of those lost",
+             matched[0], matched[1], outside[0], outside[1], outside_lost[0], outside_lost[1]);
   endtask
 
   task automatic check_rate(input logic sub);
@@ -245,14 +327,23 @@ module rhm_tb_scoreboard (
     valid = '{drfm0_valid, drfm1_valid};
     ready = '{drfm0_ready, drfm1_ready};
     req = '{drfm0_req, drfm1_req};
+    hold_run[0] = act0_hold ? hold_run[0] + 1 : 0;
+    hold_run[1] = act1_hold ? hold_run[1] + 1 : 0;
     if (!core_rst_n) begin
       was_valid = '{0, 0};
       was_ready = '{0, 0};
     end else begin
-      if (counting && act0_valid)
+      for (int sub = 0; sub < 2; sub++)
+        while (counted_records[sub].size() != 0)
+          match_counted(sub[0], counted_records[sub].pop_front());
+      if (counting && act0_valid) begin
         count_activate(1'b0, act0_addr);
-      if (counting && act1_valid)
+        present(1'b0, act0_addr, act0_engine);
+      end
+      if (counting && act1_valid) begin
         count_activate(1'b1, act1_addr);
+        present(1'b1, act1_addr, act1_engine);
+      end
       for (int sub = 0; sub < 2; sub++) begin
         if (valid[sub] && !(was_valid[sub] && !was_ready[sub]))
           issue(sub[0], req[sub]);

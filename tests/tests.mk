@@ -180,3 +180,51 @@ clock-skew-bad:
 	elif ! grep -q '^FAIL core_clk slow skew' $(TESTS_BUILD)/clock_skew_delay_leaf.log; then \
 		echo "FAIL the delayed leaf was not rejected for its skew"; exit 1; \
 	else echo "ok   delayed leaf rejected: $$(grep -m1 "^FAIL core_clk slow skew" $(TESTS_BUILD)/clock_skew_delay_leaf.log)"; fi
+
+# bench with the intake probe
+# The bench's own runs, built again with tb/rhm_tb_intake_probe.sv bound into
+# the intake buffers and the input buffers. The probe fails on any record that
+# either drops, and hands every record reaching stage H to the scoreboard,
+# which then fails on any activate presented within the hold rules and never
+# counted. Signoff's bench may not reach into the design, so it runs without
+# the probe and checks ACT_COUNT instead.
+BENCH_PROBE_BUILD = $(TESTS_BUILD)/bench_probe
+BENCH_FILES := $(shell test -f $(DESIGN_JSON) && $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+BENCH_PROBE = prlimit --fsize=50000000 --core=0 timeout 120 $(BENCH_PROBE_BUILD)/bench
+
+.PHONY: bench-probe bench-probe-bad bench-probe-build
+
+bench-probe-build:
+	@test -n "$(XCHECK_RTL)" -a -n "$(BENCH_FILES)" || { echo "no RTL or bench files listed in $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(BENCH_PROBE_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j 3 \
+		-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH_PROBE_BUILD)/obj --top-module rhm_engine_tb \
+		-o ../bench tests/scan_cells.sv $(XCHECK_SRAM) $(XCHECK_RTL) $(BENCH_FILES) tb/rhm_tb_intake_probe.sv \
+		> $(BENCH_PROBE_BUILD)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_PROBE_BUILD)/build.log; exit 1; }
+
+# every run of the bench must pass with the probe
+bench-probe: bench-probe-build
+	@$(PYTHON) -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_JSON) \
+		> $(BENCH_PROBE_BUILD)/runs.txt
+	@test -s $(BENCH_PROBE_BUILD)/runs.txt
+	@failed=0; while read -r args; do \
+		log=$(BENCH_PROBE_BUILD)/$$(echo $$args | tr -d '+' | tr ' ' '_').log; \
+		$(BENCH_PROBE) $$args +period_ns=1.25 > $$log 2>&1 < /dev/null; \
+		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
+			echo "ok   $$args: $$(grep -m1 '^intake FIFO peak' $$log)"; \
+		else failed=1; echo "FAIL $$args"; grep -m 5 '^ERROR\|BENCH FAIL\|%Error' $$log; fi; \
+	done < $(BENCH_PROBE_BUILD)/runs.txt; \
+	test $$failed = 0
+
+# Each case must end without BENCH PASS and print every message its expect lines give.
+bench-probe-bad: bench-probe-build
+	@for case in tests/cases/bench_probe/*.args; do \
+		log=$(BENCH_PROBE_BUILD)/$$(basename $$case .args).log; \
+		$(BENCH_PROBE) $$(grep -v '^#' $$case) +period_ns=1.25 > $$log 2>&1 < /dev/null; \
+		if grep -q '^BENCH PASS' $$log; then echo "FAIL $$case passed the bench"; exit 1; fi; \
+		sed -n 's/^# expect: //p' $$case | while read -r expected; do \
+			grep -qF -- "$$expected" $$log || { echo "FAIL $$case was not rejected for $$expected"; exit 1; }; \
+			echo "ok   $$case rejected: $$(grep -m1 -F -- "$$expected" $$log)"; \
+		done || exit 1; \
+	done
