@@ -40,17 +40,27 @@ every feature exceeds the limit.
      - 13,654,260
      - 211
      - no error
-   * - ``hold``
-     - two banks, one subchannel, threshold 1
+   * - ``hold_engine_hits``
+     - two banks, one subchannel, threshold 1, engine activates on line 1
      - 1,669,944
-     - 16
+     - 91
      - no error
+   * - ``hold``
+     - as ``hold_engine_hits``, engine activates on any line
+     - 5,727,273 before the error
+     - 157
+     - intake FIFO overflow
 
 These figures and those below were taken with three checker threads on three
-processors (``MODEL_THREADS=3``), and ``make model`` took 9.9 minutes. A run
-that ends on an error stops at a state count that varies with the thread
-schedule. The pipeline run is the closest to the limit, and on a busier
-machine it once ran past 300 s and failed.
+processors (``MODEL_THREADS=3``), and ``make model`` took 9.9 minutes before
+the ``hold`` run was given engine activates that miss. A run that ends on an
+error stops at a state count that varies with the thread schedule. The
+pipeline run is the closest to the limit, and on a busier machine it once ran
+past 300 s and failed. On three processors shared with other work the
+``messages`` run later timed out at 4.48 million states, so the ``hold`` rows
+come from ``make model-hold``, which runs the two hold runs alone, on the
+same shared processors (5.4 minutes in all). ``make model`` now fails in
+``hold`` (Open findings).
 
 Message model
 -------------
@@ -223,7 +233,18 @@ holds it until the engine takes it, which the engine does only while the
 line's install slot is empty. The scheduler presents engine activates
 whatever the state of hold, and they enter the FIFO like any other activate
 while hold is high. The row that an engine activate opens has its counter on
-line 1.
+any of the three lines (``ENGINE_MISSES``). On line 0 or 2 it can miss in
+bank 0, which may be crowded, and bring a fill and later a victim of its own.
+With ``ENGINE_MISSES`` false the counter is on line 1, which has bank 1 to
+itself and hits once it is installed.
+
+Three more constants are off as the specification stands.
+``WRITEBACK_COUNTS_QUEUED_FILLS`` makes the writeback rule count every fill
+not yet answered, queued ones too. ``EXEMPT_NEEDS_ROOM`` lets a crowded bank
+update without the credit only while the FIFO has room beyond the window for
+a fill and a victim. ``FIFO_EAGER`` moves the FIFO head before any other step
+whenever it may, the other extreme from the free order of steps, to show
+whether a trace rests on a FIFO that waits while it could drain.
 
 .. list-table:: Scaled figures of the hold model
    :header-rows: 1
@@ -309,10 +330,15 @@ shows that every waiting install starts once normal activates stop.
 
 The model leaves out timing (response time, fill latency, the rate window and
 the spacing of FIFO moves), the second subchannel and therefore the fuller of
-two FIFOs, more than one way for a set, counts above a threshold of 1, the
-bank pipeline, the same-cycle reservation race that the message model checks,
-core reset, and rows that are already open (a fill or writeback that needs no
-engine activate only brings fewer records). An install can also wait while
+two FIFOs and the other subchannel's window, more than one way for a set,
+more than two hazard entries (so at most two fills of exempt updates wait
+beside one victim), counts above a threshold of 1, the bank pipeline, the
+same-cycle reservation race that the message model checks, core reset, and
+rows that are already open (a fill or writeback that needs no engine activate
+only brings fewer records). The exempt places of the specification (the
+records between the FIFOs and the input buffers and the other subchannel's
+window) therefore stand as one place, and a run of engine activates that
+miss is at most as long as the two entries allow before one is installed. An install can also wait while
 merges at X raise crossings into the kept places. The starved mark does not
 stop those, and the model does not bound that wait, which ends when the rate
 limit drains faster than merges at X reach the threshold.
@@ -338,7 +364,9 @@ Decisions
   writebacks until they are accepted. The writeback rule counts fills from
   their load, as the specification states.
 * Engine activates for fills and writebacks are counted like any other
-  activate, through the intake FIFO and the input buffers.
+  activate, through the intake FIFO and the input buffers. Their rows may
+  have counters on any line, because the engine cannot tell them from other
+  activates and the interface does not place the counter region.
 
 Counterexamples
 ---------------
@@ -346,7 +374,8 @@ Counterexamples
 Each rule below is needed. With its earlier form the checker reports the
 error shown, and with the specification's form every run passes.
 ``make model-counterexamples`` builds each earlier form and requires that
-error.
+error. The hold model's earlier forms are built with engine activates on
+line 1 (``ENGINE_MISSES`` false), the size at which they were found.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +540,8 @@ update needs room for the fill and the victim of its line, a bank whose input
 buffer is at its crowded level is exempt, and the FIFO has one place for the
 fill of an exempt update beyond the window and the credit. The runs below
 change one rule of the model as given (credit 2, one exempt record, four FIFO
-places, a writeback that waits for a FIFO place beyond the window).
+places, a writeback that waits for a FIFO place beyond the window), with
+engine activates on line 1.
 
 .. list-table:: Variants of the fill credit
    :header-rows: 1
@@ -563,6 +593,70 @@ it passes with either rule. A writeback therefore waits only for a FIFO
 place beyond the window.
 
 An exemption limited to the credit plus the exempt records deadlocks in the
-model, so a crowded bank is exempt whatever the records owed. The FIFO depth
-at full size rests on the derivation in the specification (Sizes and
-margins), which the model, with one subchannel, does not check.
+model, so a crowded bank is exempt whatever the records owed.
+
+Engine activates that miss overflow the intake FIFO. With the counter of an
+engine activate's row on any line, the ``hold`` run reports an intake FIFO
+overflow after 47 to 54 steps, depending on the thread schedule. The trace below is the one found with
+``FIFO_EAGER`` set (55 steps), in which the FIFO never waits while it could
+drain. Lines 0 and 2 take turns in bank 0's one way. Bank 0's input buffer
+is at its crowded level, so the FIFO waits for it, and bank 0 updates
+without the credit. Bank 0's install of line 2 has evicted line 0 dirty, and
+its next update, of line 0, misses and allocates an entry. The engine
+activates of line 0's writeback and of its fill have their counters on line
+0 again, so they wait in the FIFO for bank 0. The fill returns, and its
+install evicts line 2 dirty. Meanwhile line 1's update in bank 1 has left an
+entry in state fill queued. With two engine activates in the FIFO and no fill loaded,
+the victim of line 2 is presented, because the writeback rule counts loaded
+fills only. A window activate and the writeback's engine activate fill the
+four places, and line 1's fill is then loaded and accepted, so its engine
+activate is a fifth record. The trace holds both cases that the
+specification leaves out of the depth (Sizes and margins, Intake FIFO): a
+victim takes the place that an exempt fill needs, and each record that bank
+0 takes brings two back.
+
+The proposed rules in the table below were run with engine activates that
+miss. None removes the fault. The writeback rule that counts queued fills
+stops the overflow but deadlocks. Bank 0 is crowded with two FIFO records
+behind it and no free entry, line 1's install in bank 1 waits for
+writeback room, and line 2's fill waits behind the writeback of line 2,
+which waits for a FIFO place that counts that same fill. An exemption that
+needs FIFO room for a fill and a victim deadlocks sooner, as the exemption
+limited to the credit did. With engine activates that hit, three entries
+instead of two pass, so the model finds no fault in the writeback rule alone.
+
+.. list-table:: Runs with engine activates on any line
+   :header-rows: 1
+
+   * - Variant
+     - States
+     - Time (s)
+     - Result
+   * - As given (``hold``)
+     - 3,318,122 to 5,727,273 before the error
+     - 157 to 275
+     - intake FIFO overflow
+   * - FIFO head moved first whenever it may (``FIFO_EAGER``)
+     - 6,720,256 before the error
+     - 485
+     - intake FIFO overflow
+   * - Writeback rule counts queued fills
+     - 10,327,393 before the error
+     - 620
+     - deadlock
+   * - Queued fills counted, crowded bank exempt only with FIFO room for a fill and a victim
+     - 357,675 before the error
+     - 16
+     - deadlock
+   * - Engine activates on line 1, three entries
+     - 1,935,696
+     - 118
+     - no error
+
+These times were taken on three processors shared with other work. Every path through the
+exempt updates of a crowded bank is a cycle of bounded places (the FIFO, the
+input buffer, the hazard entries and the writeback buffer), and an engine
+activate that misses adds up to two records to it for each one it removes.
+A depth or a counting rule alone cannot close that cycle. It needs engine
+activates that never allocate in a crowded bank, which the interface cannot
+promise today, because the engine cannot tell them from other activates.

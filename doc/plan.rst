@@ -432,8 +432,13 @@ place beyond the window, the 8 exempt places included, so the depth holds
 only while a victim and the fills of exempt updates do not want the same
 places. The bound also takes engine activates to hit in the cache: a run of
 engine activates that each miss in a crowded bank brings two activates for
-each record it takes, and no depth covers that. The hold model checks the
-rules with one subchannel and one way for each set (model document).
+each record it takes, and no depth covers that. The hold model, with one
+subchannel and one way for each set, passes while engine activates hit. When
+they may miss it overflows the FIFO with both cases in one trace, and a
+writeback rule that counts queued fills, or an exemption that needs FIFO
+room, deadlocks instead (Protocol models, Open findings). The depth of 28
+therefore does not keep every activate when engine activates miss in a
+crowded bank.
 
 Mitigation queue reserve. As derived under Mitigation queue, at most
 ``(R + 2) / 2`` = 4 crossings of one subchannel can be raised at X after hold

@@ -10,6 +10,10 @@ MODEL_FLOW_SIZE := -e 's/^  COUNTERS: 2;/  COUNTERS: 1;/' \
 	-e 's/^  QUEUES: false;/  QUEUES: true;/' \
 	-e 's/^  RESETS: 1;/  RESETS: 0;/'
 
+# engine activates on line 1 only, which always hits once installed; the
+# hold model's earlier forms below are judged at that size
+MODEL_ENGINE_HITS := -e 's/^  ENGINE_MISSES: true;/  ENGINE_MISSES: false;/'
+
 # fill credit taken when the fill request is loaded, the earlier rule
 MODEL_CREDIT_AT_LOAD := -e 's/^  CREDIT_AT_ALLOCATION: true;/  CREDIT_AT_ALLOCATION: false;/'
 
@@ -42,7 +46,7 @@ define model_fail
 	@echo "$(1): $(2)"
 endef
 
-.PHONY: model model-tools model-counterexamples
+.PHONY: model model-hold model-tools model-counterexamples
 
 model-tools:
 	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y rumur; }
@@ -55,6 +59,16 @@ model: model-tools
 	$(call model_pass,messages)
 	$(call model_pass,messages_flow)
 	$(call model_pass,pipeline)
+	$(call model_source,hold_engine_hits,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS))
+	$(call model_pass,hold_engine_hits)
+	$(call model_pass,hold)
+
+# the hold model alone, as make model runs it
+model-hold: model-tools
+	mkdir -p $(MODEL_BUILD)
+	cp $(MODEL_PROTOCOL)/hold.m $(MODEL_BUILD)/
+	$(call model_source,hold_engine_hits,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS))
+	$(call model_pass,hold_engine_hits)
 	$(call model_pass,hold)
 
 model-counterexamples: model-tools
@@ -71,17 +85,17 @@ model-counterexamples: model-tools
 	$(call model_fail,install_merge,count differs from the reference)
 	$(call model_source,double_merge,$(MODEL_PROTOCOL)/pipeline.m,-e 's/^  X_YIELDS_TO_BANK_MERGE: true;/  X_YIELDS_TO_BANK_MERGE: false;/')
 	$(call model_fail,double_merge,crossing raised twice)
-	$(call model_source,engine_held,$(MODEL_PROTOCOL)/hold.m,-e 's/^  ENGINE_ACTIVATES_IGNORE_HOLD: true;/  ENGINE_ACTIVATES_IGNORE_HOLD: false;/')
+	$(call model_source,engine_held,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  ENGINE_ACTIVATES_IGNORE_HOLD: true;/  ENGINE_ACTIVATES_IGNORE_HOLD: false;/')
 	$(call model_fail,engine_held,deadlock)
-	$(call model_source,no_starved_mark,$(MODEL_PROTOCOL)/hold.m,-e 's/^  STARVED_MARK: true;/  STARVED_MARK: false;/')
+	$(call model_source,no_starved_mark,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  STARVED_MARK: true;/  STARVED_MARK: false;/')
 	$(call model_fail,no_starved_mark,an install waits while updates take the queue,--deadlock-detection off)
-	$(call model_source,credit_at_accept,$(MODEL_PROTOCOL)/hold.m,$(MODEL_CREDIT_AT_LOAD) -e 's/^  CREDIT_COUNTS_REQUEST: true;/  CREDIT_COUNTS_REQUEST: false;/')
+	$(call model_source,credit_at_accept,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_CREDIT_AT_LOAD) -e 's/^  CREDIT_COUNTS_REQUEST: true;/  CREDIT_COUNTS_REQUEST: false;/')
 	$(call model_fail,credit_at_accept,intake FIFO overflow,--deadlock-detection off)
-	$(call model_source,install_priority,$(MODEL_PROTOCOL)/hold.m,-e 's/^  UPDATES_WHILE_INSTALL_WAITS: true;/  UPDATES_WHILE_INSTALL_WAITS: false;/')
+	$(call model_source,install_priority,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  UPDATES_WHILE_INSTALL_WAITS: true;/  UPDATES_WHILE_INSTALL_WAITS: false;/')
 	$(call model_fail,install_priority,deadlock)
-	$(call model_source,mark_without_room,$(MODEL_PROTOCOL)/hold.m,-e 's/^  MARK_NEEDS_WRITEBACK_ROOM: true;/  MARK_NEEDS_WRITEBACK_ROOM: false;/')
+	$(call model_source,mark_without_room,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  MARK_NEEDS_WRITEBACK_ROOM: true;/  MARK_NEEDS_WRITEBACK_ROOM: false;/')
 	$(call model_fail,mark_without_room,deadlock)
-	$(call model_source,credit_at_load,$(MODEL_PROTOCOL)/hold.m,$(MODEL_CREDIT_AT_LOAD))
+	$(call model_source,credit_at_load,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_CREDIT_AT_LOAD))
 	$(call model_fail,credit_at_load,deadlock)
-	$(call model_source,no_exempt_place,$(MODEL_PROTOCOL)/hold.m,-e 's/^  EXEMPT_RECORDS: 1;/  EXEMPT_RECORDS: 0;/')
+	$(call model_source,no_exempt_place,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  EXEMPT_RECORDS: 1;/  EXEMPT_RECORDS: 0;/')
 	$(call model_fail,no_exempt_place,intake FIFO overflow,--deadlock-detection off)

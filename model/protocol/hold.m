@@ -36,8 +36,10 @@ const
   -- update reservations granted while an install waits for its own
   WAIT_BOUND: 2;
 
-  -- the row opened for a fill or writeback has its counter on this line
+  -- the row opened for a fill or writeback has its counter on this line, or
+  -- on any line, so that engine activates can miss in a crowded bank
   ENGINE_LINE: 1;
+  ENGINE_MISSES: true;
 
   -- a fill response, once presented, is held until accepted, and it waits
   -- while its bank's install slot is full, which stops the responses behind it
@@ -58,6 +60,17 @@ const
   -- load into the port register
   CREDIT_COUNTS_FIFO: true;
   CREDIT_COUNTS_REQUEST: true;
+
+  -- proposed rules, off as the specification stands: the writeback rule
+  -- counts every fill not yet answered, queued ones too, and a crowded bank
+  -- updates without the credit only while the FIFO has room beyond the
+  -- window for a fill and a victim
+  WRITEBACK_COUNTS_QUEUED_FILLS: false;
+  EXEMPT_NEEDS_ROOM: false;
+
+  -- the FIFO head moves before anything else happens whenever it may, the
+  -- other extreme from the free order that the model otherwise allows
+  FIFO_EAGER: false;
 
 type
   line_t: 0..LINES - 1;
@@ -178,6 +191,11 @@ begin
   return hold_condition() | fifo_count > 0;
 end;
 
+function fifo_settled(): boolean;
+begin
+  return !FIFO_EAGER | fifo_count = 0 | (fifo_waits() & fifo_late = 0);
+end;
+
 function grants(need: need_t): boolean;
 begin
   return occupancy + reservations + need <= QUEUE_LIMIT;
@@ -269,7 +287,13 @@ function records_in_use(): 0..ENTRIES + 2 + FIFO_DEPTH;
 var used: 0..ENTRIES + 2 + FIFO_DEPTH;
 begin
   used := fill_count;
-  if CREDIT_COUNTS_REQUEST & !isundefined(fill_request) then
+  if WRITEBACK_COUNTS_QUEUED_FILLS then
+    for e: entry_index_t do
+      if entries[e].state = FILL_QUEUED then
+        used := used + 1;
+      endif;
+    endfor;
+  elsif CREDIT_COUNTS_REQUEST & !isundefined(fill_request) then
     used := used + 1;
   endif;
   if CREDIT_COUNTS_FIFO then
@@ -324,7 +348,8 @@ end;
 function update_credit(b: bank_t): boolean;
 begin
   return !CREDIT_AT_ALLOCATION
-       | buffer_count[b] >= BUFFER_CROWDED
+       | (buffer_count[b] >= BUFFER_CROWDED
+          & (!EXEMPT_NEEDS_ROOM | records_in_use() + 2 <= FIFO_DEPTH - WINDOW))
        | records_owed() + 2 <= CREDIT;
 end;
 
@@ -511,7 +536,7 @@ ruleset line: line_t do
   endrule;
 
   rule "activate of the response window enters the FIFO"
-    !quiet & hold() & window > 0
+    fifo_settled() & !quiet & hold() & window > 0
   ==>
   begin
     window := window - 1;
@@ -573,25 +598,29 @@ begin
   intake(line);
 end;
 
-ruleset i: entry_index_t do
+ruleset i: entry_index_t; line: line_t do
   rule "engine activate for a fill"
-    i < fill_count & !fills[i].opened & engine_may_present()
+    fifo_settled() & i < fill_count & !fills[i].opened & engine_may_present()
+    & (ENGINE_MISSES | line = ENGINE_LINE)
   ==>
   begin
-    engine_activate(ENGINE_LINE);
+    engine_activate(line);
     fills[i].opened := true;
     settle();
   endrule;
 endruleset;
 
-rule "engine activate for a writeback"
-  writeback_presented & !writeback_opened & engine_may_present()
-==>
-begin
-  engine_activate(ENGINE_LINE);
-  writeback_opened := true;
-  settle();
-endrule;
+ruleset line: line_t do
+  rule "engine activate for a writeback"
+    fifo_settled() & writeback_presented & !writeback_opened & engine_may_present()
+    & (ENGINE_MISSES | line = ENGINE_LINE)
+  ==>
+  begin
+    engine_activate(line);
+    writeback_opened := true;
+    settle();
+  endrule;
+endruleset;
 
 -- counter banks
 
@@ -619,7 +648,7 @@ end;
 
 ruleset b: bank_t do
   rule "bank updates"
-    operation[b] = IDLE
+    fifo_settled() & operation[b] = IDLE
     & buffer_count[b] > 0
     & !stops_updates(b)
     & update_credit(b)
@@ -665,7 +694,7 @@ ruleset b: bank_t do
   endrule;
 
   rule "install does not fit in the queue"
-    operation[b] = IDLE
+    fifo_settled() & operation[b] = IDLE
     & ready(b)
     & !writeback_buffered
     & !grants(install_need(ready_entry(b)))
@@ -680,7 +709,7 @@ ruleset b: bank_t do
   endrule;
 
   rule "bank starts an install"
-    operation[b] = IDLE
+    fifo_settled() & operation[b] = IDLE
     & ready(b)
     & !writeback_buffered
     & grants(install_need(ready_entry(b)))
@@ -733,7 +762,7 @@ ruleset b: bank_t do
   endrule;
 
   rule "install hands over its crossings"
-    operation[b] = INSTALL
+    fifo_settled() & operation[b] = INSTALL
   ==>
   var e: entry_index_t;
   begin
@@ -752,7 +781,7 @@ endruleset;
 
 ruleset e: entry_index_t do
   rule "fill request loaded"
-    isundefined(fill_request)
+    fifo_settled() & isundefined(fill_request)
     & entries[e].state = FILL_QUEUED
     & !writeback_held(entries[e].line)
     & (CREDIT_AT_ALLOCATION | credit_free())
@@ -763,7 +792,7 @@ ruleset e: entry_index_t do
 endruleset;
 
 rule "controller accepts the fill request"
-  !isundefined(fill_request)
+  fifo_settled() & !isundefined(fill_request)
 ==>
 var line: line_t;
     slot: 0..ENTRIES;
@@ -788,7 +817,7 @@ endrule;
 -- the row of every fill is closed, so each one needs its engine activate
 ruleset i: entry_index_t do
   rule "controller presents a fill response"
-    RESPONSE_HELD & !presenting & i < fill_count & fills[i].opened
+    fifo_settled() & RESPONSE_HELD & !presenting & i < fill_count & fills[i].opened
   ==>
   begin
     presenting := true;
@@ -796,7 +825,7 @@ ruleset i: entry_index_t do
   endrule;
 
   rule "controller returns a fill"
-    i < fill_count & fills[i].opened & !ready(bank(fills[i].line))
+    fifo_settled() & i < fill_count & fills[i].opened & !ready(bank(fills[i].line))
     & (!RESPONSE_HELD | (presenting & presented_line = fills[i].line))
   ==>
   var response: fill_t;
@@ -827,7 +856,7 @@ ruleset i: entry_index_t do
 endruleset;
 
 rule "writeback presented"
-  writeback_buffered & !writeback_presented & writeback_room()
+  fifo_settled() & writeback_buffered & !writeback_presented & writeback_room()
 ==>
 begin
   writeback_presented := true;
@@ -838,7 +867,7 @@ begin
 endrule;
 
 rule "controller accepts the writeback"
-  writeback_presented & writeback_opened
+  fifo_settled() & writeback_presented & writeback_opened
 ==>
 begin
   dram[writeback_port.line] := writeback_port.data;
@@ -850,7 +879,7 @@ endrule;
 -- mitigation queue, drained whenever the rate limit allows
 
 rule "scheduler accepts a DRFM request"
-  occupancy > 0
+  fifo_settled() & occupancy > 0
 ==>
 begin
   occupancy := occupancy - 1;
