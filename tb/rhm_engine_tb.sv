@@ -2726,32 +2726,25 @@ module rhm_engine_tb;
   endtask
 
   // engine activates to lines of the crowded bank, each a miss that brings a fill and a victim
+  // The fills return in 60 to 80 cycles; +hold_latency=N gives N to N + 20.
   task automatic test_hold_engine_misses();
     bit stuck;
-    int ready;
     int latency;
-    int misses;
-    ready = 100;
-    latency = 190;
-    misses = 160;
-    void'($value$plusargs("hold_ready=%d", ready));
+    latency = 60;
     void'($value$plusargs("hold_latency=%d", latency));
-    void'($value$plusargs("hold_misses=%d", misses));
     start();
     configure(random_keys(), 34'h0_0800_0000, 3, 8, 4, 2'b01);
     crowd_region(100);
     u_ctrl.close_rows(1, 0);
     u_ctrl.set_latency(latency, latency + 20);
-    u_ctrl.set_ready(ready, 100);
     fork
-      miss_burst(0, misses, 8);
-      miss_burst(1, misses, 8);
+      miss_burst(0, 160, 8);
+      miss_burst(1, 160, 8);
     join
     drain_schedulers("engine activates missing in a crowded bank", 40_000, stuck);
     report_engine_activates("engine activates missing in a crowded bank");
     if (stuck)
       conclude();
-    u_ctrl.set_ready(100, 100);
   endtask
 
   // failing case: the scheduler of subchannel 0 goes on presenting through hold, and an engine
