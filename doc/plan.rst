@@ -438,7 +438,9 @@ they may miss it overflows the FIFO with both cases in one trace, and a
 writeback rule that counts queued fills, or an exemption that needs FIFO
 room, deadlocks instead (Protocol models, Open findings). The depth of 28
 therefore does not keep every activate when engine activates miss in a
-crowded bank.
+crowded bank. At full size the bench's case of such misses deadlocks first,
+with 24 records in one FIFO, a crowded bank short of free entries and a
+writeback that waits for a FIFO place.
 
 Mitigation queue reserve. As derived under Mitigation queue, at most
 ``(R + 2) / 2`` = 4 crossings of one subchannel can be raised at X after hold

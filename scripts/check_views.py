@@ -23,7 +23,6 @@ EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycl
               "set_disable_timing", "set_clock_groups")
 PHYSICAL_ONLY = ("COVER", "RING", "PAD_SPACER", "CORE_FEEDTHROUGH", "CORE_SPACER", "CORE_ANTENNACELL",
                  "CORE_WELLTAP", "ENDCAP")
-TOLERANCE = 1
 
 failures = []
 
@@ -101,8 +100,7 @@ class Outline:
         self.notch_x, self.notch_y = inner[0]
         x0, y0, x1, y1 = self.box
         corner = [(x, y) for x, y in points if (x, y) != inner[0]]
-        self.right_notch = (self.notch_x, y1) in corner
-        if self.right_notch and (x1, self.notch_y) in corner:
+        if (self.notch_x, y1) in corner and (x1, self.notch_y) in corner:
             self.parts = [(x0, y0, x1, self.notch_y), (x0, self.notch_y, self.notch_x, y1)]
             self.notch = (self.notch_x, self.notch_y, x1, y1)
         else:
@@ -133,9 +131,8 @@ def uncovered(area, rects):
     inside = [(max(x0, a), max(y0, b), min(x1, c), min(y1, d)) for a, b, c, d in rects if overlap(area, (a, b, c, d))]
     xs = sorted({x0, x1} | {rect[0] for rect in inside} | {rect[2] for rect in inside})
     total = 0
-    starts = sorted(inside)
     for left, right in zip(xs, xs[1:]):
-        spans = sorted((rect[1], rect[3]) for rect in starts if rect[0] <= left and rect[2] >= right)
+        spans = sorted((rect[1], rect[3]) for rect in inside if rect[0] <= left and rect[2] >= right)
         covered, reach = 0, y0
         for bottom, top in spans:
             if top > reach:
