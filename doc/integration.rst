@@ -1,10 +1,267 @@
 Integration notes
 =================
 
-``rhm_engine`` is placed once for each DDR5 channel, twelve times in the
-processor. Each copy sits beside its channel scheduler, which fills the
-top-right notch of the block's L outline. This document lists what the
-processor must provide and what it gets in the hand-off views.
+``rhm_engine`` is a hard block, placed once for each DDR5 channel and so
+twelve times in the processor. Each copy sits beside its channel scheduler,
+which fills the top-right notch of the block's L outline. The block is closed
+flat on ASAP7 at 800 MHz and is handed over as GDS, netlists, parasitics,
+Liberty, LEF and constraints, all written from its final database by
+``make handoff``.
+
+Every figure below names the run that gave it. Positions, timing and power
+come from run ``first_signoff`` (routed database of 9976fcd, RTL of e41dc5d,
+on the earlier 189.00 x 213.57 um outline), with the hand-off views written
+from that database by the hand-off flow of 45878d5. The SRAM macros
+have typical views only, so any figure that includes their arcs or their
+power is an estimate. The outline below is the next build's. Pin and strap
+positions will move with it and must be taken from that build's LEF.
+
+Outline
+-------
+
+The die is an L: a 193.968 x 219.24 um box less the scheduler's notch above
+y = 131.49 um and right of x = 116.37 um. The core is the same L inset by
+1.08 um. Coordinates are in um from the block's origin (``DIE_AREA`` and
+``CORE_AREA`` of the flow settings), counter-clockwise from the origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertex
+     - Die
+     - Core
+   * - bottom left
+     - (0, 0)
+     - (1.08, 1.08)
+   * - bottom right
+     - (193.968, 0)
+     - (192.888, 1.08)
+   * - notch, lower right
+     - (193.968, 131.49)
+     - (192.888, 130.41)
+   * - notch, inner corner
+     - (116.37, 131.49)
+     - (115.29, 130.41)
+   * - notch, upper left
+     - (116.37, 219.24)
+     - (115.29, 218.16)
+   * - top left
+     - (0, 219.24)
+     - (1.08, 218.16)
+
+The notch holds no row, cell, pin or shape of the block. The LEF gives the
+bounding box as ``SIZE`` and draws the L through its obstructions, so the
+notch is free on every layer for the scheduler.
+
+Pins
+----
+
+Signal pins lie on the outline's edges, 0.24 um deep into the block and one
+track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
+ones. Positions are pin centres in run ``first_signoff``, where the notch was
+at x = 113.4 um and y = 128.25 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Span (um)
+   * - Subchannel 0 (``act0_*``, ``drfm0_*``)
+     - 53
+     - notch, vertical inner edge
+     - M4
+     - y = 132.01 to 210.83
+   * - Subchannel 1 (``act1_*``, ``drfm1_*``)
+     - 53
+     - notch, horizontal inner edge
+     - M5
+     - x = 117.08 to 186.35
+   * - ``core_clk``
+     - 1
+     - notch, vertical inner edge
+     - M4
+     - y = 129.23
+   * - ``core_rst_n``
+     - 1
+     - notch, horizontal inner edge
+     - M5
+     - x = 114.40
+   * - Fill and writeback (``fill_*``, ``wb_*``)
+     - 364
+     - bottom
+     - M5
+     - x = 2.17 to 111.23
+   * - Register port (``reg_*``, ``reg_clk`` at y = 46.48)
+     - 85
+     - left
+     - M4
+     - y = 46.48 to 103.55
+   * - Scan (``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``)
+     - 65
+     - left
+     - M4
+     - y = 2.32 to 45.80
+
+Each group is spread evenly over its span. The order of the pins within a
+group is the placer's and is given by the LEF.
+
+Power
+-----
+
+The supply pins are the M9 straps, 1.6 um wide and vertical, each running
+the height of its arm. In run ``first_signoff`` there are 18 VDD straps at
+x = 7.536 + 10.24k um (k = 0 to 17) and 19 VSS straps at
+x = 2.416 + 10.24k um (k = 0 to 18), left edges given. Straps left of the
+notch run from about y = 1.04 to 212.53 um, and those right of it end at
+y = 127.25 um. The block's M8 straps (0.144 um wide at a 5.4 um pitch) are
+not pins and lie under the M8 obstruction. Rails are on M1 and M2.
+
+The block's static IR drop limit is 3% of the supply on VDD and on VSS,
+measured from its own M9 pins at the workload's power with 4 mW for each data
+SRAM and 2 mW for each tag SRAM. The flow's analysis in run
+``first_signoff`` read 1.52% on VDD and 1.67% on VSS, which is 51% and 56% of
+the limit. Sign-off put the block's power at 50.6 mW in that run. Both are
+estimates, because the SRAM power comes from their typical Liberty and the
+macro budgets.
+
+The processor must:
+
+- land a strap of its own on every M9 pin strap of the block, at the strap's
+  x position and no wider than 1.6 um, because the LEF leaves the M9 columns
+  of the pins open and obstructs M9 everywhere else over the L,
+- feed all 37 straps, because the block's figure assumes a source on each,
+- hold the drop of its own grid down to the block's pins within what its
+  supply budget leaves after the block's share, because the two drops add.
+  With the block at 1.67% of the supply, that is the budget less 1.67%.
+
+Clocks
+------
+
+``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
+(10 ns) on the left edge. The two are asynchronous, and every path between
+them is bounded at one core period in the constraints. The insertion delay
+from each clock pin to the registers' clock pins, in run ``first_signoff``
+with extracted parasitics, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (ps)
+     - Range (ps)
+     - Registers
+   * - ``core_clk``
+     - SS
+     - 338.3
+     - 292.1 to 421.7
+     - 14,371
+   * - ``core_clk``
+     - FF
+     - 199.3
+     - 170.4 to 261.5
+     - 14,371
+   * - ``reg_clk``
+     - SS
+     - 70.5
+     - 69.7 to 71.7
+     - 83
+   * - ``reg_clk``
+     - FF
+     - 41.8
+     - 41.0 to 42.9
+     - 83
+
+The processor balances its clock to the block's port registers against the
+mean. Port budgets count from the mean arrival (next section), and the
+hand-off constraints carry it as a number. The Liberty models include the
+tree's latency in their arcs.
+
+Port timing
+-----------
+
+The outside budget of each group is the time left to the processor's logic
+and wire from its own register, counted from the mean clock arrival, for
+inputs and for outputs alike. The inside budget is the rest of the period
+less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+     - Inside used, inputs
+     - Inside used, outputs
+   * - ``act*``, ``drfm*``
+     - ``core_clk``
+     - 440
+     - 772.5
+     - 96% (32.4 ps slack)
+     - 40% (463.7 ps slack)
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 440
+     - 772.5
+     - 92% (60.5 ps slack)
+     -
+   * - ``fill*``, ``wb*``
+     - ``core_clk``
+     - 625
+     - 587.5
+     - 56% (260.7 ps slack)
+     - 49% (296.7 ps slack)
+   * - ``reg*`` (without ``reg_rst_n``)
+     - ``reg_clk``
+     - 5,000
+     - 4,700
+     - 6% (4,407.5 ps slack)
+     - 4% (4,507.6 ps slack)
+
+The share used is the inside budget less the worst setup slack of the group
+at SS, over the inside budget, from the hand-off reports of run
+``first_signoff``. It includes the port register's offset from the mean and
+its setup time. The worst input of each core group does not end at a port
+register: ``drfm0_ready`` reaches the queue's rate timers through logic,
+``core_rst_n`` the reset of the register file's counters, and
+``fill_rsp_valid`` the enable of the fill port's clock gate.
+Hold is checked at FF with a minimum outside
+delay of 0 from the mean, and every group holds with margin in that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Hold slack at FF, inputs (ps)
+     - Hold slack at FF, outputs (ps)
+   * - ``act*``, ``drfm*``
+     - 31.6
+     - 49.0
+   * - ``core_rst_n``, ``reg_rst_n``
+     - 18.3
+     -
+   * - ``fill*``, ``wb*``
+     - 20.7
+     - 29.7
+   * - ``reg*``
+     - 12.5
+     - 41.0
+   * - ``scan*``
+     - 11.6
+     - 25.7
+
+The processor's path from its register to an input pin therefore needs no
+delay beyond its own clock-to-output. Inside the block, ``core_clk`` misses
+setup at SS by 22.8 ps on clock-gate enables in that run, and 85 pins exceed
+the slew limit at SS. These are misses of the block's own and leave the port
+figures unchanged.
+
+In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
+them, has the tester's budget of 5 ns outside.
 
 Requirements on the neighbours
 ------------------------------
@@ -14,61 +271,154 @@ Requirements on the neighbours
 
    * - Neighbour
      - Requirement
-   * - Channel scheduler
-     - At most one activate every other cycle on each subchannel. Activates that open rows for the engine's own fills and writebacks are never held back. While ``actN_hold`` has been high since cycle ``h``, from cycle ``h + 6`` only those, at most one for each fill accepted and not yet answered and one for a writeback presented and not yet accepted.
-   * - Controller data path
-     - Every accepted fill request gets one response with its address within 256 cycles, held until accepted. A fill accepted after a writeback of the same address returns the written data. Writebacks are accepted independently of fill responses and of hold, after at most one activate of the engine's own.
+   * - Channel scheduler, activates
+     - At most one activate every other cycle on each subchannel. Activates that open rows for the engine's own fills and writebacks (engine activates) are never held back, during a core reset too.
+   * - Channel scheduler, hold response
+     - While ``actN_hold`` has been high since cycle ``h``, from cycle ``h + 6`` only engine activates are presented, at most one for each fill accepted and not yet answered and one for a writeback presented and not yet accepted. Every margin of the engine rests on this response time of at most 6 cycles.
+   * - Channel scheduler, DRFM
+     - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 9 cycles assumes ready high. While ready stays low the queue fills and raises hold at 12 entries.
+   * - Controller data path, fills
+     - Every accepted fill request gets exactly one response with its address, within 256 cycles of acceptance, held until accepted. Responses may return in any order.
+   * - Controller data path, ordering
+     - Writebacks are accepted independently of fill responses and of hold, after at most one engine activate. A fill accepted after a writeback of the same address returns the written data.
    * - Reset controller
-     - ``core_rst_n`` and ``reg_rst_n`` synchronized to their own clocks, ``core_rst_n`` low for at least 4 cycles and ``reg_rst_n`` for at least 2.
+     - ``core_rst_n`` and ``reg_rst_n`` synchronized to their own clocks, ``core_rst_n`` low for at least 4 cycles and ``reg_rst_n`` for at least 2. ``core_rst_n`` is timed like the scheduler ports.
    * - Software
-     - Writes the XOR keys and clears the DRAM counter region before the first ``enable``. Changes ``COUNTER_BASE`` only while disabled with no fill outstanding.
+     - Writes the XOR keys and clears the DRAM counter region before the first ``enable``. Changes ``COUNTER_BASE`` only while disabled with no fill outstanding. Allows a register access to wait up to 512 core cycles after a core reset, until ``STATUS.ready``.
 
-Clocks
-------
+Scan
+----
 
-``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
-(10 ns) on the left edge. The two are asynchronous, and every path between
-them is bounded at one core period in the constraints. In scan shift both
-clocks run at 10 ns with ``scan_en`` high, and the tester drives
-``scan_in[31:0]`` and reads ``scan_out[31:0]`` (chain 31 on ``reg_clk``).
+The block has 32 scan chains over its 14,454 flops (run ``first_signoff``).
+Chains 0 to 30 are clocked by ``core_clk`` and chain 31, of 83 flops, by
+``reg_clk``. The chains hold 83 to 464 flops, so a pattern takes 464 shift
+cycles and one capture cycle, 4.65 us at the 10 ns shift period. Clock gates
+are transparent while ``scan_en`` is high.
 
-Port timing
------------
+The tester drives ``scan_in``, ``scan_en`` and every functional input at
+mid-cycle and strobes ``scan_out`` and every output at mid-cycle, which gives
+5 ns outside the block on each port. Both clocks come from the tester and
+are unrelated. In functional mode ``scan_en`` must be held low, and the
+functional constraints hold it low by case analysis.
+
+In the shift reports of run ``first_signoff`` every port group meets its
+budget, with 3,959.9 ps of setup slack or more and the hold figures of the
+functional mode. The one miss is from ``scan_en`` to the scan-enable pins of
+the ``reg_clk`` chain (-4,555.8 ps at SS). The shift constraints time
+``scan_en`` against ``core_clk`` alone, so these paths fall under the
+one-core-cycle bound between the two clocks. The enable settles before
+shifting starts, so the miss is a gap in the constraints rather than a need
+of the tester, and it is open.
+
+Manufacturability rules
+-----------------------
+
+The block applies three rules, which are tightenings of the kit:
+
+- Scan flops and every cell with four or more inputs have one site of
+  padding on each side (``flow/rules.tcl``, before every legalization).
+- Every fourth M7 track, counted from the block's first M7 track, carries a
+  routing obstruction of one wire width over the whole L (``flow/rules.tcl``,
+  after the power grid). These tracks belong to the processor.
+- Clock nets above the leaf buffers are routed on M6 and M7 (the global
+  router's clock layer range, set before global routing).
+
+``make rule-targets`` checks the three targets on the routed database: no
+trunk wire on M1 to M5, no listed instance without its padding, and no block
+shape on a reserved track. In run ``first_signoff`` the reserved tracks and
+the padding met their targets and the trunk did not (981.9 um on M2 to M5).
+
+The reserved tracks, in the block's coordinates from run ``first_signoff``:
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block (input and output)
-     - Reference
-   * - ``act*``, ``drfm*``
-     - 440 ps
-     - ``core_clk``
-   * - ``fill*``, ``wb*``
-     - 625 ps
-     - ``core_clk``
-   * - ``reg*``
-     - 5 ns
-     - ``reg_clk``
+   * - Figure
+     - Value
+   * - M7 track pitch
+     - 0.064 um, vertical tracks, the first at x = 0.016 um
+   * - Reserved track origin
+     - x = 0.016 um (the block's first M7 track)
+   * - Period
+     - 0.256 um (every fourth track)
+   * - Wire width on a track
+     - 0.032 um
+   * - Open width in the LEF
+     - 0.096 um (the wire and 0.032 um of M7 spacing on each side)
+   * - Count
+     - 739 of 2,953 tracks, each over the full height of the L at its x
 
-Budgets count from the mean clock arrival at the block's port registers.
-Every data port has a register next to its pin.
+The processor applies the rule by placing the block so that
+x = 0.016 + 0.256k um in block coordinates lands on its own M7 tracks, and
+routes across the block on M7 only on those tracks. A copy mirrored about
+the y axis has its reserved tracks at x = W - 0.016 - 0.256k um, with W the
+block's width, and is placed to match that pattern. Its router takes the openings from the LEF, whose M7
+obstruction covers the L except the reserved tracks. The processor checks
+the rule by its own DRC and by confirming that each of its M7 shapes over the
+block lies within an opening. The padding and the clock-layer rule are the
+block's own and need nothing from the processor.
 
-Physical view
--------------
+Hand-off views
+--------------
 
-Pins of the activate, DRFM and hold ports are on the notch's two inner edges
-(subchannel 0 on the vertical edge, subchannel 1 on the horizontal edge), fill
-and writeback on the bottom edge, and the register and scan ports on the left
-edge. The block routes signals on M1 to M7 and owns no shape on every fourth
-M7 track, counted from its first M7 track, which the abstract leaves open for
-the processor's own routing. Supply pins are M8 (horizontal) and M9
-(vertical) straps.
+``make handoff`` writes the views from the final database into the build's
+``views`` folder, with the extracted timing reports in ``views/reports``.
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's static IR drop limit of 3% on VDD and on VSS is measured from its
-own M9 pins, at the workload's power with 4 mW for each data macro and 2 mW
-for each tag macro. The processor budgets the drop of its own grid above
-those pins separately, because the two drops add.
+   * - File
+     - Contents
+     - Use
+   * - ``rhm_engine.gds``
+     - the final layout with the kit's standard cells merged. The SRAMs are references only, because the kit has no layout of them.
+     - the processor's stream-out and DRC, with the SRAMs' layout added there
+   * - ``rhm_engine.v``, ``rhm_engine_supply.v``
+     - the final netlist without and with supply pins (physical-only cells left out)
+     - flat timing, gate-level simulation, the processor's LVS and power-aware checks
+   * - ``rhm_engine_slow.spef``, ``rhm_engine_fast.spef``
+     - extracted parasitics for SS and FF
+     - flat timing of the processor with the block's netlist
+   * - ``rhm_engine_slow.lib``, ``rhm_engine_fast.lib``
+     - timing models at SS and FF with the built tree's latencies, supply pins as ``pg_pin``
+     - the processor's timing with the block as a cell
+   * - ``rhm_engine.lef``
+     - the abstract: bounding box, pins on their edges, obstructions by routing layer over the L, reserved M7 tracks and M9 supply columns open
+     - the processor's floorplan, placement and routing
+   * - ``rhm_engine.func.sdc``, ``rhm_engine.shift.sdc``
+     - the block's constraints for each mode, standing alone, with port delays as numbers against the built tree
+     - the block's own timing inside the processor, and the budgets of its ports
+   * - ``reports/``
+     - setup at SS and hold at FF for each mode, worst paths of each clock and each port group, slew, capacitance and fanout
+     - the processor's view of the block's margins
+
+Each Liberty model is written in an OpenROAD session of its own, from the
+functional constraints without their driving cells. With both corners loaded
+the fast model took the slow clock-to-output, and a driving cell on the clock
+port is counted into every arc. The model covers the functional mode, in
+which ``scan_en`` is held low and has no arc, ``scan_in`` has hold arcs only
+and ``scan_out`` its clock-to-output arcs. Shift mode is timed with the
+netlist, the parasitics and the shift constraints.
+
+The hand-off constraints are written from the project's constraints with
+the helper that places budgets against the built tree replaced by numbers.
+Input delays carry the mean arrival given under Clocks and output
+delays lose it, the SS figure in max delays and the FF figure in min delays.
+The clocks are propagated. Each exception keeps the reason given for it.
+
+The kit has one extraction rule set, so the SS and FF parasitics are the same
+file. Corner differences in the timing come from the cells alone.
+
+``make views-check`` checks each view against the database and netlist it
+came from: the LEF's size, notch, pins (position, layer, direction and
+edge), obstructions on every routing layer and the openness of every
+reserved track; the instance count of each master and the ports of both
+netlists; the net and port count of each SPEF; the Liberty pins against the
+netlist's ports and the FF clock-to-output below the SS one; that the GDS
+holds a layout for every cell the database uses; and that each SDC has no
+``source``, environment or branch, gives every port delay as a number with
+its clock, gives a reason for every exception, and reads in ``sta`` against
+the netlist without an error or warning. ``make views-check-bad`` spoils one
+view at a time with the cases in ``tests/cases/views`` and must see each
+check fail. The checks compare no timing value, no parasitic value and no
+GDS geometry with the database.
