@@ -301,10 +301,11 @@ mid-cycle and strobes ``scan_out`` and every output at mid-cycle, which gives
 are unrelated. In functional mode ``scan_en`` must be held low, and the
 functional constraints hold it low by case analysis.
 
-In the shift reports of run ``first_signoff`` every port group meets its
-budget, with 3,959.9 ps of setup slack or more and the hold figures of the
-functional mode. The one miss is from ``scan_en`` to the scan-enable pins of
-the ``reg_clk`` chain (-4,555.8 ps at SS). The shift constraints time
+In the shift reports of run ``first_signoff`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,959.9 ps of setup
+slack or more, and hold reads as in the functional mode. The worst path of
+the scan inputs, and of ``reg_clk``, misses setup by 4,555.8 ps at SS, from
+``scan_en`` to a scan-enable pin of the ``reg_clk`` chain. The shift constraints time
 ``scan_en`` against ``core_clk`` alone, so these paths fall under the
 one-core-cycle bound between the two clocks. The enable settles before
 shifting starts, so the miss is a gap in the constraints rather than a need
