@@ -59,6 +59,67 @@ proc net_pins {block} {
   return $pins
 }
 
+# Each held net is special while the router runs, with a copy of its wiring as
+# special wires, so that the router sees it as fixed metal and skips every tile
+# without a changed net. The wire itself is detached meanwhile and attached
+# again afterwards, bit for bit. The path iterator leaves out the patch
+# rectangles, so they are read from the wire's own codes (14 starts a patch, 0
+# a path on a layer, 4 and 5 give the point the patch hangs off).
+proc copy_box {swire layer x1 y1 x2 y2} {
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  if {$dx % 2 == 1 && $dy % 2 == 1} {
+    # the router needs one even side, so an odd square is split in two
+    odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 COREWIRE $::odb::dbSBox_VERTICAL
+    odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 COREWIRE $::odb::dbSBox_VERTICAL
+  } elseif {$dy % 2 == 0 && ($dx >= $dy || $dx % 2 == 1)} {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $::odb::dbSBox_HORIZONTAL
+  } else {
+    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $::odb::dbSBox_VERTICAL
+  }
+}
+
+proc hold_net {net paths path shape} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$box getViaXY] COREWIRE
+      } else {
+        copy_box $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  set tech [ord::get_db_tech]
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    switch [expr {[$wire getOpcode $index] & 31}] {
+      0 { set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData $index]] }
+      4 { set x [$wire getData $index] }
+      5 { set y [$wire getData $index] }
+      14 {
+        set offsets [list [$wire getData $index]]
+        for {set operand 0} {$operand < 3} {incr operand} {
+          lappend offsets [$wire getData [incr index]]
+        }
+        lassign $offsets left bottom right top
+        copy_box $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+      }
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return [list $net $wire $swire]
+}
+
 # setup, hold, electrical limits and router markers
 # Every edit is made inside an incremental global route. A Vt swap made
 # outside one crashed the session in the router's callback (signal 11 in
@@ -111,8 +172,28 @@ if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
   utl::info FLW 962 "Routing $rerouted changed nets again."
   global_route -end_incremental
 
+  # held wiring
+  # The router rejects route guides of special nets, so held nets lose theirs.
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend held [hold_net $net $paths $path $shape]
+    }
+  }
+  utl::info FLW 964 "Holding the wiring of [llength $held] unchanged nets."
+
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+  foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
   if {![design_is_routed]} {
     utl::error FLW 963 "The ECO left nets unrouted."
   }
