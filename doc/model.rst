@@ -597,23 +597,23 @@ model, so a crowded bank is exempt whatever the records owed.
 
 Engine activates that miss overflow the intake FIFO. With the counter of an
 engine activate's row on any line, the ``hold`` run reports an intake FIFO
-overflow after 47 to 54 steps, depending on the thread schedule. The trace below is the one found with
-``FIFO_EAGER`` set (55 steps), in which the FIFO never waits while it could
-drain. Lines 0 and 2 take turns in bank 0's one way. Bank 0's input buffer
-is at its crowded level, so the FIFO waits for it, and bank 0 updates
-without the credit. Bank 0's install of line 2 has evicted line 0 dirty, and
-its next update, of line 0, misses and allocates an entry. The engine
-activates of line 0's writeback and of its fill have their counters on line
-0 again, so they wait in the FIFO for bank 0. The fill returns, and its
-install evicts line 2 dirty. Meanwhile line 1's update in bank 1 has left an
-entry in state fill queued. With two engine activates in the FIFO and no fill loaded,
-the victim of line 2 is presented, because the writeback rule counts loaded
-fills only. A window activate and the writeback's engine activate fill the
-four places, and line 1's fill is then loaded and accepted, so its engine
-activate is a fifth record. The trace holds both cases that the
+overflow after 47 to 54 steps, depending on the thread schedule. The trace
+below is the one found with ``FIFO_EAGER`` set (55 steps), in which the FIFO
+never waits while it could drain. Lines 0 and 2 take turns in bank 0's one
+way. Bank 0's input buffer is at its crowded level, so the FIFO waits for it,
+and bank 0 updates without the credit. Bank 0's install of line 2 has evicted
+line 0 dirty, and its next update, of line 0, misses and allocates an entry.
+The engine activates of line 0's writeback and of its fill have their counters
+on line 0 again, so they wait in the FIFO for bank 0. The fill returns, and
+its install evicts line 2 dirty. Meanwhile line 1's update in bank 1 has left
+an entry in state fill queued. With two engine activates in the FIFO and no
+fill loaded, the victim of line 2 is presented, because the writeback rule
+counts loaded fills only. A window activate and the writeback's engine
+activate fill the four places, and line 1's fill is then loaded and accepted,
+so its engine activate is a fifth record. The trace holds both cases that the
 specification leaves out of the depth (Sizes and margins, Intake FIFO): a
-victim takes the place that an exempt fill needs, and each record that bank
-0 takes brings two back.
+victim takes the place that an exempt fill needs, and each record that bank 0
+takes brings two back.
 
 The proposed rules in the table below were run with engine activates that
 miss. None removes the fault. The writeback rule that counts queued fills
@@ -622,7 +622,8 @@ behind it and no free entry, line 1's install in bank 1 waits for
 writeback room, and line 2's fill waits behind the writeback of line 2,
 which waits for a FIFO place that counts that same fill. An exemption that
 needs FIFO room for a fill and a victim deadlocks sooner, as the exemption
-limited to the credit did. With engine activates that hit, three entries
+limited to the credit did. A writeback that waits for nothing, with one more
+FIFO place for it, overflows the FIFO later. With engine activates that hit, three entries
 instead of two pass, so the model finds no fault in the writeback rule alone.
 
 .. list-table:: Runs with engine activates on any line
@@ -648,15 +649,36 @@ instead of two pass, so the model finds no fault in the writeback rule alone.
      - 357,675 before the error
      - 16
      - deadlock
+   * - Writeback waits for nothing, two exempt records, five FIFO places
+     - 8,891,788 before the error
+     - 230
+     - intake FIFO overflow
    * - Engine activates on line 1, three entries
      - 1,935,696
      - 118
      - no error
 
-These times were taken on three processors shared with other work. Every path through the
-exempt updates of a crowded bank is a cycle of bounded places (the FIFO, the
-input buffer, the hazard entries and the writeback buffer), and an engine
-activate that misses adds up to two records to it for each one it removes.
-A depth or a counting rule alone cannot close that cycle. It needs engine
-activates that never allocate in a crowded bank, which the interface cannot
-promise today, because the engine cannot tell them from other activates.
+These times were taken on three processors shared with other work.
+
+At full size the bench shows the same cycle as a deadlock before any record
+is lost. In ``test=hold_engine_misses`` the counter region's rows lie on
+eight lines of one set of counter bank 0, and fills return in 60 to 80
+cycles. From cycle 9,809 both holds stay high. Subchannel 1's intake FIFO
+holds 24 records, engine activates of bank 0's lines, and waits for bank 0,
+whose input buffer holds 28. Bank 0 has three entries free where an update
+needs four, and its install waits for writeback room with all four
+writeback slots full. The head writeback waits for a FIFO place beyond the
+window, which 24 records in the fuller FIFO leave none of, and the three
+entries in fill queued wait behind writebacks of their own lines. With
+fills of 190 to 210 cycles the same case passes, with FIFO peaks of 16 and
+21 records, and ``test=hold_victim`` (fill requests taken one cycle in ten,
+so that exempt fills wait in fill queued) passes with peaks of 14 and 14.
+The intake probe saw no overflow in any run of the bench.
+
+Every path through the exempt updates of a crowded bank is a cycle of bounded
+places (the FIFO, the input buffer, the hazard entries and the writeback
+buffer), and an engine activate that misses adds up to two records to it for
+each one it removes. No rule tried here closes that cycle. Closing it appears
+to need engine activates that never allocate in a crowded bank, which the
+interface cannot promise today, because the engine cannot tell them from other
+activates.
