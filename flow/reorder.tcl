@@ -51,7 +51,13 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_coun
 set register_chain [expr {$chain_count - 1}]
 set chains {}
 set chain_of {}
+set records {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set record [odb::dbStringProperty_find $block "scan_chain_$chain"]
+  if {$record eq "NULL"} {
+    utl::error FLW 985 "Chain $chain has no scan_chain_$chain record."
+  }
+  dict set records $chain $record
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set driver [[$scan_out getNet] getFirstOutput]
@@ -356,11 +362,7 @@ dict for {chain record} $chains {
   lassign $record flops start links tap
   set order [dict get $orders $chain]
   set length [llength $order]
-  set property [odb::dbStringProperty_find $block "scan_chain_$chain"]
-  if {$property eq "NULL"} {
-    utl::error FLW 985 "Chain $chain has no scan_chain_$chain record."
-  }
-  $property setValue "$length [expr {$length % 2}]"
+  [dict get $records $chain] setValue "$length [expr {$length % 2}]"
 
   set end [inst_centre [$tap getInst]]
   set old_wire [chain_wire [concat [list [net_point $start]] [lmap inst $flops { inst_centre $inst }] [list $end]]]
