@@ -81,3 +81,9 @@ min = 50
 [[goal]]
 figure = "bench_hit_drfm_latency_cycles"
 max = 9
+
+# outline: 52% starting utilization over the L at the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 41700
+max = 42540
