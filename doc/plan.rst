@@ -499,13 +499,19 @@ about 70,000 placed cells. Nothing is padded or cut to meet either figure.
 Floorplan
 ---------
 
-The outline is an L: a box of 189.00 x 213.57 um less the scheduler's notch
-above y = 128.25 um and right of x = 113.40 um, which is 40% of each side on
-the row and site grid. The die L covers 33,915 um2 (0.84 of the box) and the
-core, inset by 1.08 um, 33,050 um2. Standard cells with scan flops
-(10,121 um2) and the eight SRAMs by their LEF outlines (7,062 um2) fill 52%
-of the core L. The bottom arm is 128 um tall, above the 107 um that a bank
-column needs.
+The outline is an L: a box of 193.968 x 219.24 um less the scheduler's notch
+above y = 131.49 um and right of x = 116.37 um, which is 40% of each side on
+the row and site grid. The box covers 42,526 um2 and the die L 35,716 um2
+(0.84 of the box). The core, inset by 1.08 um, covers 34,828 um2.
+
+The core is sized from the frozen RTL's global placement. There the standard
+cells with scan flops and taps and the eight SRAMs by their LEF outlines took
+54.8% of the earlier core L of 33,050 um2 (CI at cd9deb3), which is
+18,111 um2. At 52% starting utilization they need a core L of 34,830 um2.
+The box is scaled from the earlier 189.00 x 213.57 um with the notch kept at
+40% of each side and the inset at 1.08 um, and rounded to the site width in x
+and the row height in y. The bottom arm is 131 um tall, above the 107 um that
+a bank column needs.
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +594,38 @@ fill, decap and macros).
 Clocking
 --------
 
-``core_clk`` enters at the notch's inner corner and is distributed by a trunk
-on M6 and M7 to the corner region, each arm and the bottom and left strips,
-with leaf buffers below it. Clock gates (``rhm_clock_gate``) sit below the
-trunk on register groups with a common enable. The SRAM clock pins are taken
-from the leaf level at an arrival that meets the macros' input hold of about
-50 ps. ``reg_clk`` drives a small tree in the left strip. In scan shift both
-clocks run at 10 ns with ``scan_en`` high. The chains are stitched by
+``core_clk`` enters at the notch's inner corner and drives a trunk that
+``flow/tree.tcl`` builds before the tree builder runs. The root driver
+(``clock_root``, BUFx24) stands at the notch's inner corner beside the pin.
+The sinks (register and clock-gate clock pins) are halved at the median of
+the longer side of their spread, twice for the four trunk drivers
+(``clock_trunk_0`` to ``_3``, BUFx16f) and twice more for the sixteen taps
+(``clock_tap_N_M``, BUFx16f), so each tap drives about a sixteenth of the
+sinks over a similar area. Each driver is placed at the centre of its sinks.
+The tree builder then builds a tree below each tap and below each clock
+gate, with at most 16 sinks in a leaf cluster of at most 30 um, which keeps
+the leaf slew under the kit's 60 ps at TT. ``reg_clk`` keeps a small tree of
+the tree builder's own in the left strip.
+
+Each SRAM clock pin has its own BUFx12 beside the macro, driven by the
+trunk driver nearest to it. The macros are therefore clocked one level above
+the taps, about two buffer levels ahead of the registers around them, which
+meets most of their 50 ps of input hold without hold buffers.
+
+The clock-layer rule covers the trunk: the nets of the ``core_clk`` and
+``reg_clk`` ports and the outputs of the root and the trunk drivers, which
+end at the taps and the SRAM clock buffers. These nets carry no wire on M1 to
+M5 beyond a pin's via stack, taken as wire that lies wholly within 0.5 um of
+one of the net's own pins. The tree builder's nets below the taps, the
+clock-gate inputs among them, are local distribution: the global router gives
+them M6 and M7 as well, but the detailed router may leave short runs on lower
+layers near their pins, and ``make rule-targets`` reports their figure without
+judging it. The clock gates sit with their register groups below the taps,
+so their inputs are not trunk nets.
+
+In scan shift both clocks run at 10 ns. ``scan_en`` is a timed input in
+shift mode, with the tester's 5 ns budget, so its buffer tree must settle
+within the shift period at SS and hold at FF. The chains are stitched by
 location after placement, 31 in the ``core_clk`` domain and one in the
 ``reg_clk`` domain, and no chain ends on a synchronizer's first stage.
 

@@ -8,8 +8,9 @@ export PLATFORM = asap7
 
 # sources
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell test -f $(DESIGN_JSON) && $(PYTHON_EXE) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
-export SDC_FILE = $(PROJECT_DIR)/constraints/rhm_engine.func.sdc
-export FUNC_SDC_FILE = $(SDC_FILE)
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/rhm_engine.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # memories
@@ -30,13 +31,13 @@ export ADDER_MAP_FILE =
 export SYNTH_HIERARCHICAL = 0
 
 # outline
-# The die is an L: a 189.0 x 213.57 um box less the scheduler's notch above
-# y = 128.25 and right of x = 113.4 (40% of each side, on the row and site grid).
-# The core is the same L inset by 1.08 um (four rows, twenty sites). Its 33,050 um2
-# hold the synthesized cells with scan flops (10,121 um2) and the eight SRAMs
-# (7,062 um2) at 52%, with the plan's proportions kept.
-export DIE_AREA = 0 0 189.0 0 189.0 128.25 113.4 128.25 113.4 213.57 0 213.57
-export CORE_AREA = 1.08 1.08 187.92 1.08 187.92 127.17 112.32 127.17 112.32 212.49 1.08 212.49
+# The die is an L: a 193.968 x 219.24 um box less the scheduler's notch above
+# y = 131.49 and right of x = 116.37 (40% of each side, on the row and site grid).
+# The core is the same L inset by 1.08 um (four rows, twenty sites). Its 34,828 um2
+# hold the globally placed cells with scan flops and taps and the eight SRAMs
+# (18,111 um2) at 52%; doc/plan.rst (Floorplan, Size) derives it.
+export DIE_AREA = 0 0 193.968 0 193.968 131.49 116.37 131.49 116.37 219.24 0 219.24
+export CORE_AREA = 1.08 1.08 192.888 1.08 192.888 130.41 115.29 130.41 115.29 218.16 1.08 218.16
 
 # floorplan
 # Each stage's metrics report took about four minutes at this size, so they are
@@ -67,6 +68,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/rules.tcl
 export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/rules.tcl
+# Routed slew came out up to 23% over the estimate on long nets (393 ps against
+# the 320 ps limit at SS), so repair before routing aims 25% below the limits.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 
 # clock tree and routing
 export PRE_CTS_TCL = $(FLOW_DIR)/tree.tcl
@@ -83,10 +88,11 @@ export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/timing.tcl
 
 # detailed route
-# The router stops after four passes. On this block the first three took 159
-# minutes at 14 threads and left 1,873 markers that fall slowly, so the markers
-# left go to the ECO round and the sign-off record rather than to more passes.
-export DETAILED_ROUTE_END_ITERATION = 4
+# The first build stopped the router after four passes (22,554, 3,104, 2,134
+# and 99 markers, then 6 after its closing pass). The router now runs until it
+# is clean, with a bound of twelve passes, each of which after the fourth
+# reworks only the regions around the markers left.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Rows are filled with plain filler after routing, because the kit's decap cells
 # carry M1 shapes that can land against wiring already routed. The filler placer
