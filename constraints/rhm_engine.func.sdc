@@ -7,15 +7,8 @@ set_clock_uncertainty -setup 37.5 [get_clocks core_clk]
 set_clock_uncertainty -setup 300 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk reg_clk}]
 
-# scan enable
-# Sign-off holds the enable low in this mode. The flow leaves it free, so that
-# hold repair also covers the shift paths (QN to SI), and does not time the
-# enable for setup at the functional period.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-} else {
-  set_false_path -setup -from [get_ports scan_en]
-}
+# scan enable, held low by the tester in this mode
+set_case_analysis 0 [get_ports scan_en]
 
 # The chain inputs reach only SI pins, which the scan flops take only with the
 # enable high, and the tester's 5 ns budget does not fit the functional period.
