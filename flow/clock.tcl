@@ -1,80 +1,115 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# register tree below the root
-# Buffers are followed from the root net down, and clock gates end the walk, so
-# every leaf found here is on the ungated tree.
-set leaves {}
-set nets [list [$block findNet core_clk]]
-while {[llength $nets] > 0} {
-  set next {}
-  foreach net $nets {
+# arrival balance
+# Most registers sit behind a clock gate and its subtree. The register taps
+# and the SRAM clock buffers are delayed by BUFx4 stages, one round at a time,
+# until the mean late arrival of a tap's registers is within half a stage of
+# the gated registers' mean at SS, and each SRAM is that mean less 50 ps, the
+# hold its inputs need.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set half_stage 8.0
+set sram_lead 50.0
+
+proc late_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ \S+ \^} [$path tag] -> scene] || $scene ne "slow"} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} { set latest $time }
+  }
+  $paths finish
+  return $latest
+}
+
+# mean arrival at the clock pins of the registers below a net, through buffers
+proc mean_arrival {net {limit 200}} {
+  set nets [list $net]
+  set times {}
+  while {[llength $nets] > 0 && [llength $times] < $limit} {
+    set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      set registers 0
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} { incr registers }
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set time [late_arrival [sta::find_pin [$iterm getName]]]
+        if {$time ne ""} { lappend times $time }
       }
-      if {$registers > 0} { lappend leaves $inst }
-      lappend next $output
     }
   }
-  set nets $next
+  if {[llength $times] == 0} { return "" }
+  return [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 
-# SRAM clock pins
-# Each SRAM clock pin gets a BUFx12 of its own, fed from the tree two buffers
-# above the leaf buffer nearest to it. The macro is then clocked ahead of the
-# registers beside it, which leaves fewer hold buffers for its 50 ps of hold.
-set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach iterm $::sram_clock_pins {
-  set inst [$iterm getInst]
-  set pin [$iterm getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest ""
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  for {set level 0} {$level < 2} {incr level} {
-    set driver [$feed getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-    set feed [[[$driver getInst] findITerm A] getNet]
-  }
-
-  set name [string map {\\ {} [ {} ] {} . _} [$inst getName]]
-  set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
+proc delay_input {inst index} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set buffer [odb::dbInst_create $block $delay_master [$inst getName]_delay_$index]
+  set net [odb::dbNet_create $block [$inst getName]_delay_$index]
   $net setSigType CLOCK
+  $input disconnect
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  set box [$inst getBBox]
-  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    set x [expr {[$box xMin] - 2 * $dbu - [$master getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + 2 * $dbu}]
-  }
-  $buffer setLocation $x $pin_y
+  $input connect $net
+  $buffer setLocation {*}[$inst getLocation]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 951 "[$inst getName] clocked from [$feed getName], beside [$nearest getName]."
 }
+
+set gated_times {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set time [mean_arrival [[$gate findITerm GCLK] getNet] 8]
+  if {$time ne ""} { lappend gated_times $time }
+}
+set target [expr {[tcl::mathop::+ {*}$gated_times] / double([llength $gated_times])}]
+utl::info FLW 955 "Gated registers arrive at [format %.1f $target] ps on average at SS."
+
+# Each round measures every tap and SRAM first and then adds the stages, since
+# each edit makes the next measurement time the whole block again.
+set stages 0
+for {set round 1} {$round <= 12} {incr round} {
+  set late {}
+  foreach name $::register_taps {
+    set inst [$block findInst $name]
+    set time [mean_arrival [[$inst findITerm Y] getNet]]
+    if {$time ne "" && $target - $time > $half_stage} { lappend late $inst }
+  }
+  foreach name $::sram_buffers {
+    set inst [$block findInst $name]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set macro_pin $iterm }
+    }
+    set time [late_arrival [sta::find_pin [$macro_pin getName]]]
+    if {$time ne "" && $target - $sram_lead - $time > $half_stage} { lappend late $inst }
+  }
+  if {[llength $late] == 0} break
+  foreach inst $late {
+    delay_input $inst $round
+  }
+  incr stages [llength $late]
+  estimate_parasitics -placement
+}
+foreach name $::register_taps {
+  set time [mean_arrival [[[$block findInst $name] findITerm Y] getNet]]
+  utl::info FLW 956 "$name registers arrive at [format %.1f $time] ps."
+}
+utl::info FLW 957 "Added $stages delay stages in [expr {$round - 1}] rounds."
+
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again now.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
 # scan chains by clock leaf, ahead of hold repair

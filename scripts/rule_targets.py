@@ -20,6 +20,13 @@ EXAMPLES = 10
 # M4 tracks), while a trunk run on a low layer is longer than that.
 PIN_REACH_UM = 0.5
 
+# The rule covers the trunk that flow/tree.tcl builds: the clock ports' nets and
+# the nets of the root and trunk drivers, which end at the tap drivers and the
+# SRAM clock buffers. The tree builder's nets below the taps, clock-gate inputs
+# among them, are reported apart and not judged.
+TRUNK_DRIVERS = ("clock_root", "clock_trunk_")
+TRUNK_ROOT = "clock_root"
+
 failures = []
 
 
@@ -105,6 +112,30 @@ def clock_network(block, ports):
     return leaf
 
 
+def trunk_network(block, ports):
+    """Each clock port's net and the nets of the hand-placed trunk drivers below it, down to the
+    inputs of the taps and of the SRAM clock buffers."""
+    trunks = []
+    queue = []
+    for name in ports:
+        bterm = block.findBTerm(name)
+        if bterm is None or bterm.getNet() is None:
+            stop(f"no clock port {name}")
+        queue.append(bterm.getNet())
+    while queue:
+        net = queue.pop()
+        if net.getName() in trunks:
+            continue
+        trunks.append(net.getName())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and is_repeater(inst.getMaster()) and inst.getName().startswith(TRUNK_DRIVERS):
+                following = output_net(inst)
+                if following is not None:
+                    queue.append(following)
+    return trunks
+
+
 def pin_boxes(net):
     boxes = []
     for iterm in net.getITerms():
@@ -170,13 +201,12 @@ def centreline(box):
     return max(width, height) - min(width, height)
 
 
-def trunk_wire(block, leaf, dbu):
+def trunk_wire(block, trunks, dbu):
     reach = PIN_REACH_UM * dbu
     per_layer = dict.fromkeys(TRUNK_LOW_LAYERS, 0)
     stubs = 0
     per_net = []
     unrouted = []
-    trunks = [name for name, is_leaf in leaf.items() if not is_leaf]
     for name in trunks:
         net = block.findNet(name)
         if net.getWire() is None and not list(net.getSWires()):
@@ -340,10 +370,13 @@ def main():
             stop(f"no layer {name}")
 
     # clock trunk layers
-    leaf = clock_network(block, arguments.clock or ["core_clk", "reg_clk"])
-    trunks, per_layer, stubs, per_net, unrouted = trunk_wire(block, leaf, dbu)
-    if not trunks:
-        stop("no clock net above the leaf level")
+    ports = arguments.clock or ["core_clk", "reg_clk"]
+    if block.findInst(TRUNK_ROOT) is None:
+        stop(f"no trunk root {TRUNK_ROOT}, so the clock has no designed trunk")
+    trunks = trunk_network(block, ports)
+    if len(trunks) <= len(ports):
+        stop("no clock net below the trunk root")
+    trunks, per_layer, stubs, per_net, unrouted = trunk_wire(block, trunks, dbu)
     if unrouted:
         stop(f"{len(unrouted)} of {len(trunks)} clock trunk nets have no routed wire, such as {unrouted[0]}")
     total = sum(per_layer.values())
@@ -352,6 +385,14 @@ def main():
           f"{microns(total, dbu):.2f} um in {len(per_net)} of {len(trunks)} trunk nets ({layers} um; "
           f"{microns(stubs, dbu):.2f} um of pin stubs within {PIN_REACH_UM} um left out)",
           [f"{name} {microns(length, dbu):.2f} um" for length, name in per_net])
+
+    # the tree builder's nets below the taps, reported only
+    leaf = clock_network(block, ports)
+    below = [name for name, is_leaf in leaf.items() if not is_leaf and name not in trunks]
+    _, below_layer, _, below_net, _ = trunk_wire(block, below, dbu)
+    print(f"info the tree builder's nets above the leaf nets and below the taps: "
+          f"{microns(sum(below_layer.values()), dbu):.2f} um on M1 to M5 in {len(below_net)} of {len(below)} nets, "
+          f"reported only")
 
     # padding
     padded, unpadded, crowded, site_width = padding(block, dbu)
