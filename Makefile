@@ -12,6 +12,7 @@ test: ci
 -include rtl/rtl.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/views.mk
 -include tests/tests.mk
 -include tests/scan.mk
 
@@ -20,7 +21,7 @@ bench:
 
 gds: $(FLOW_RESULTS)/6_final.gds
 
-views: $(FLOW_VIEWS)/rhm_engine.lef
+views: handoff
 
 # sign-off
 # The command's verdict and each of the project's own checks are run in turn,

@@ -28,9 +28,9 @@ ORFS = env TMPDIR=/tmp taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $
 digest = $(shell cat $(1) | sha256sum | cut -c1-20)
 settings = $(shell sed -n '/^# $(1)$$/,/^# $(2)$$/p' flow/config.mk | sha256sum | cut -c1-20)
 FLOW_RTL_FILES := $(shell test -f $(DESIGN_JSON) && $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-KEY_synth := $(call digest,$(FLOW_RTL_FILES) constraints/rhm_engine.func.sdc)-$(word 1,$(shell { sed -n '1,/^# outline/p' flow/config.mk; echo '$(FLOW_RTL_FILES) $(SYNTH_DONT_USE)'; } | sha256sum))
+KEY_synth := $(call digest,$(FLOW_RTL_FILES) flow/flow.sdc constraints/rhm_engine.func.sdc)-$(word 1,$(shell { sed -n '1,/^# outline/p' flow/config.mk; echo '$(FLOW_RTL_FILES) $(SYNTH_DONT_USE)'; } | sha256sum))
 KEY_floorplan := $(call digest,flow/setup.tcl flow/pins.tcl flow/scan.tcl flow/floorplan.tcl flow/rules.tcl flow/power.tcl)-$(call settings,outline,global placement)-$(KEY_synth)
-KEY_gpl := $(call digest,flow/setup.tcl flow/connect.tcl flow/check.tcl constraints/rhm_engine.shift.sdc)-$(call settings,global placement,detailed placement)-$(KEY_floorplan)
+KEY_gpl := $(call digest,flow/setup.tcl flow/connect.tcl)-$(call settings,global placement,detailed placement)-$(KEY_floorplan)
 KEY_place := $(call digest,flow/rules.tcl flow/placement.tcl)-$(call settings,detailed placement,clock tree and routing)-$(KEY_gpl)
 KEY_cts := $(call digest,flow/tree.tcl flow/clock.tcl flow/reorder.tcl flow/timing.tcl)-$(call settings,clock tree and routing,global route)-$(KEY_place)
 KEY_grt := $(call digest,flow/route.tcl flow/timing.tcl)-$(call settings,global route,detailed route)-$(KEY_cts)
@@ -39,7 +39,6 @@ ECO_REPAIR ?= 1
 KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
 KEY_gds := $(KEY_final)
-KEY_views := $(call digest,flow/setup.tcl flow/views.tcl flow/abstract.tcl constraints/rhm_engine.func.sdc constraints/rhm_engine.shift.sdc)-$(KEY_final)
 
 .PHONY: FORCE
 $(FLOW_KEYS)/%.key: FORCE
@@ -60,17 +59,20 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_KEYS)/floorplan.key $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-floorplan
 
-# Global placement ends with the flow's own checks, which fail on an unconstrained
-# endpoint, a constraint that matches nothing, an illegal macro or an open supply.
+# Global placement, then the flow's own checks of both modes' constraints on
+# it, which fail on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply. The checks read the database
+# and change nothing, so they run every time and are no input of later stages.
 gpl: $(FLOW_RESULTS)/3_3_place_gp.odb
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/gpl.key $(FLOW_RESULTS)/2_floorplan.odb
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	for mode in func shift; do \
 		CHECK_SDC=$(abspath constraints/rhm_engine.$$mode.sdc) $(ORFS) run RUN_SCRIPT=$(abspath flow/check.tcl) \
 			RUN_LOG_NAME_STEM=3_3_check_$$mode > /dev/null; \
 		grep '^FAIL' $(FLOW_LOGS)/3_3_check_$$mode.log; \
-		grep -q '^flow checks passed' $(FLOW_LOGS)/3_3_check_$$mode.log || { rm -f $@; exit 1; }; \
+		grep -q '^flow checks passed' $(FLOW_LOGS)/3_3_check_$$mode.log || exit 1; \
 	done
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_KEYS)/gpl.key $(FLOW_RESULTS)/2_floorplan.odb
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_KEYS)/place.key $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -95,8 +97,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 
 # The ECO judges the routed database with extracted parasitics and repairs what
 # is left. With nothing to repair it passes the database on unchanged.
-# ECO_REPAIR=0 passes the routed database on unrepaired. The ECO's routing
-# round starts with a full router pass, about 50 minutes on this block.
+# ECO_REPAIR=0 passes the routed database on unrepaired. During the ECO's
+# routing round the unchanged nets are held as special wiring, so the router
+# works only where the changed nets run.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
 ifeq ($(ECO_REPAIR),0)
@@ -116,25 +119,6 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_KEYS)/final.key $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_KEYS)/gds.key $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
-
-# hand-off views
-# Each corner's Liberty is written in a session of its own: with both corners
-# loaded, the fast view took the slow clock-to-output. The abstract is written
-# last and stands for the whole set.
-FLOW_VIEWS ?= $(FLOW_BUILD)/views
-VIEW_CORNERS := slow fast
-$(FLOW_VIEWS)/rhm_engine.lef: $(FLOW_KEYS)/views.key $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
-	@mkdir -p $(FLOW_VIEWS)
-	rm -f $@
-	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) CORNERS=$$corner VIEWS_DIR=$(abspath $(FLOW_VIEWS)) run RUN_SCRIPT=$(abspath flow/views.tcl) \
-			RUN_LOG_NAME_STEM=7_views_$$corner || exit 1; \
-		cp $(FLOW_RESULTS)/6_final_$$corner.spef $(FLOW_VIEWS)/rhm_engine_$$corner.spef; \
-	done
-	cp $(FLOW_RESULTS)/6_final.v $(FLOW_VIEWS)/rhm_engine.v
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_VIEWS)/rhm_engine.gds
-	cp constraints/rhm_engine.func.sdc constraints/rhm_engine.shift.sdc $(FLOW_VIEWS)/
-	$(ORFS) VIEWS_DIR=$(abspath $(FLOW_VIEWS)) run RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract
 
 early: $(FLOW_RESULTS)/3_3_place_gp.odb
 	taskset -c $(FLOW_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $< --out build/signoff-early
@@ -170,7 +154,7 @@ floorplan-check-cases: $(CHECK_ODB)
 	done
 
 # continuous integration
-# The function step (bench and mutants) runs on its own cores beside the flow
+# The function step (bench, mutants and coverage) runs on its own cores beside the flow
 # steps, which keeps CI near twenty minutes.
 FUNCTION_CPUS ?= 8-14
 CI_FLOW_STEPS := reset-xcheck reset-xcheck-bad gpl early floorplan-check floorplan-check-cases scan-shift scan-shift-bad
@@ -193,7 +177,7 @@ ci:
 
 .PHONY: ci-function ci-reset-xcheck ci-reset-xcheck-bad ci-gpl ci-early ci-floorplan-check ci-floorplan-check-cases ci-scan-shift ci-scan-shift-bad
 ci-function:
-	taskset -c $(FUNCTION_CPUS) signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/ci
+	taskset -c $(FUNCTION_CPUS) signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/ci
 ci-reset-xcheck: reset-xcheck
 ci-reset-xcheck-bad: reset-xcheck-bad
 ci-gpl: gpl
