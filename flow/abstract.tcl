@@ -13,7 +13,7 @@ set text [read $file]
 close $file
 set obs [string first "\n  OBS\n" $text]
 if {$obs < 0} {
-  utl::error FLW 972 "The stock abstract has no obstructions."
+  utl::error FLW 993 "The stock abstract has no obstructions."
 }
 set layers {}
 foreach {line layer} [regexp -all -inline -line {^\s*LAYER (\S+) ;} [string range $text $obs end]] {
@@ -41,7 +41,7 @@ foreach obstruction [$block getObstructions] {
 }
 set openings [lsort -integer -index 0 $openings]
 if {[llength $openings] == 0} {
-  utl::error FLW 973 "The database has no reserved M7 tracks."
+  utl::error FLW 994 "The database has no reserved M7 tracks."
 }
 dict set cuts M7 $openings
 
@@ -61,7 +61,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $straps] == 0} {
-  utl::error FLW 975 "The database has no M9 supply pins."
+  utl::error FLW 996 "The database has no M9 supply pins."
 }
 dict set cuts M9 [lsort -integer -index 0 $straps]
 
@@ -101,5 +101,5 @@ puts $lef "END rhm_engine"
 puts $lef ""
 puts $lef "END LIBRARY"
 close $lef
-utl::info FLW 974 "Abstract written with [llength $openings] reserved M7 tracks open."
+utl::info FLW 995 "Abstract written with [llength $openings] reserved M7 tracks open."
 puts "abstract written"

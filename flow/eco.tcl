@@ -18,7 +18,7 @@ set log [open $::env(LOG_DIR)/5_2_route.log]
 set markers [regexp -all -inline {Number of violations = (\d+)} [read $log]]
 close $log
 if {[llength $markers] == 0} {
-  utl::error FLW 961 "The detailed route log gives no violation count."
+  utl::error FLW 946 "The detailed route log gives no violation count."
 }
 set markers [lindex $markers end]
 
@@ -169,7 +169,7 @@ if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
     }
     incr rerouted
   }
-  utl::info FLW 962 "Routing $rerouted changed nets again."
+  utl::info FLW 947 "Routing $rerouted changed nets again."
   global_route -end_incremental
 
   # held wiring
@@ -183,7 +183,7 @@ if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
       lappend held [hold_net $net $paths $path $shape]
     }
   }
-  utl::info FLW 964 "Holding the wiring of [llength $held] unchanged nets."
+  utl::info FLW 949 "Holding the wiring of [llength $held] unchanged nets."
 
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
@@ -195,7 +195,7 @@ if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
     $wire attach $net
   }
   if {![design_is_routed]} {
-    utl::error FLW 963 "The ECO left nets unrouted."
+    utl::error FLW 948 "The ECO left nets unrouted."
   }
   filler_placement $::env(FILL_CELLS)
   global_connect

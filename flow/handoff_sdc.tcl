@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 if {$::env(CORNERS) ne "slow fast"} {
-  utl::error FLW 980 "The hand-off constraints need the slow and the fast corner, not $::env(CORNERS)."
+  utl::error FLW 1001 "The hand-off constraints need the slow and the fast corner, not $::env(CORNERS)."
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
@@ -18,7 +18,7 @@ set arrivals {}
 foreach clock {core_clk reg_clk} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
-    utl::error FLW 981 "$clock has no propagated arrival at any register."
+    utl::error FLW 1002 "$clock has no propagated arrival at any register."
   }
   foreach corner {slow fast} {
     set times {}
@@ -27,7 +27,7 @@ foreach clock {core_clk reg_clk} {
     }
     set mean [sta::time_sta_ui [dict get $means $corner]]
     dict set arrivals $clock $corner $mean
-    utl::info FLW 982 [format "%s %s arrival mean %.1f ps, from %.1f to %.1f ps over %d registers" $clock $corner \
+    utl::info FLW 1003 [format "%s %s arrival mean %.1f ps, from %.1f to %.1f ps over %d registers" $clock $corner \
       $mean [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] \
       [llength $times]]
   }
@@ -67,13 +67,13 @@ proc hand_off {mode source target} {
       regsub -all "\\\$$name\\M" $line [string map {\\ \\\\ & \\&} $expression] line
     }
     if {![string match "#*" $line] && [regexp {\$|::env|\msource\M|^\s*(if|else)\M} $line]} {
-      utl::error FLW 983 "$source: no hand-off form for: $line"
+      utl::error FLW 1004 "$source: no hand-off form for: $line"
     }
     lappend output $line
     if {[regexp {^create_clock} $line]} { set clocks_end [llength $output] }
   }
   if {![info exists clocks_end]} {
-    utl::error FLW 984 "$source creates no clock."
+    utl::error FLW 1005 "$source creates no clock."
   }
 
   # The latencies only hold for the built tree, so the clocks are propagated.

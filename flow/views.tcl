@@ -3,7 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
-  utl::error FLW 971 "Views are written with one corner loaded, not $corner."
+  utl::error FLW 990 "Views are written with one corner loaded, not $corner."
 }
 set spef $::env(RESULTS_DIR)/6_final_$corner.spef
 
@@ -34,13 +34,13 @@ set file [open $model]
 set text [read $file]
 close $file
 if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> voltage]} {
-  utl::error FLW 976 "The timing model has no nominal voltage."
+  utl::error FLW 991 "The timing model has no nominal voltage."
 }
 foreach {supply type level} [list VDD primary_power $voltage VSS primary_ground 0] {
   set pin "    pin(\"$supply\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n"
   set group "    pg_pin(\"$supply\") \{\n      pg_type : $type;\n      voltage_name : $supply;\n    \}\n"
   if {[string first $pin $text] < 0} {
-    utl::error FLW 977 "The timing model has no plain $supply pin."
+    utl::error FLW 992 "The timing model has no plain $supply pin."
   }
   set text [string map [list $pin $group] $text]
   regsub {\n  nom_voltage[^\n]*\n} $text "&  voltage_map($supply, $level);\n" text
