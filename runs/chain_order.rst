@@ -16,8 +16,9 @@ Order
 ``flow/reorder.tcl`` runs in ``flow/clock.tcl`` after the tree is built and
 the constraints are read again, ahead of the setup and hold repair. It finds
 each chain from its ``scan_in`` port to the buffers of its ``scan_out`` port
-and orders the flops again. Each chain keeps its flops, so the lengths, the
-balance and the clock domain of every chain are unchanged:
+and orders the flops again. In the first form described here each chain kept
+its flops, so the lengths, the balance and the clock domain of every chain
+were unchanged (the later form, below, deals whole leaves out to the chains):
 
 - The flops of a chain are grouped by the net on their clock pin, that is by
   leaf buffer or clock gate.
@@ -147,3 +148,49 @@ deepened (9c24177), so the figures compare two runs on the same netlist and
 not the current RTL. Detailed routing, the ECO and sign-off timing were not
 run on the reordered chains, and hold in shift mode was judged only through
 the functional constraints, which leave ``scan_en`` free.
+
+Whole leaves to a chain
+-----------------------
+
+With each chain keeping its location band, a leaf's flops were spread over
+2.02 chains on average, and only 376 of the 1,471 leaves sat on one chain.
+Since c6b027e the reorder deals the core flops out again after the tree, a
+whole leaf at a time: leaves are taken from the bottom up by the centre of
+their flops and cut into 31 equal lengths in the order of the ports, as the
+stitching does, so only the leaf at a cut is shared by two chains. Each chain
+is then ordered by the rules above, and each chain's length and parity
+record is written again. The core chains stay at 463 or 464 flops (483 on the
+new outline) and the ``reg_clk`` chain at 83, so a pattern shifts in 465
+cycles (484 on the new outline).
+
+On the placed database of ``chain_order``, through the full tree stage on
+three threads, the same placed database both times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chains keep their flops
+     - Whole leaves
+   * - Leaves on one chain (of 1,471)
+     - 376
+     - 1,441
+   * - Links between different leaves
+     - 2,942
+     - 1,469
+   * - SI pins under 10 ps of hold slack before repair (FF)
+     - 1,572
+     - 741
+   * - Hold buffers inserted
+     - 5,536
+     - 4,755
+   * - Worst slack after repair: SS setup, SS hold, FF hold (ps)
+     - 0.7, 18.0, 9.0
+     - 0.1, 15.7, 9.3
+   * - Chain wire estimate (um)
+     - 44,136
+     - 45,908
+
+``make scan-shift`` and the floorplan and chain check (``--after-tree``)
+passed on both databases. Global route and later stages were not run on this
+comparison; the build of ``clock_trunk`` carries the new reorder.
