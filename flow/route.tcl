@@ -8,6 +8,21 @@ source [file dirname [info script]]/rules.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# clock net rules
+# The tree builder gives each tree's root net a non-default rule. With every
+# gated net named as a tree root, 326 such nets were left, and the global router
+# counted a few of them as the demand of 200 tracks in one gcell (overflow 190
+# on M6 and M7 after 30 rounds). Clock nets are therefore routed at the
+# layers' own width and spacing.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 945 "Took the non-default rule off $cleared clock nets."
+
 # layer adjustments
 # With the platform's flat 0.25, global route showed no overflow, yet the
 # first pass of the detailed router left 39,552 violations, most on M2 and M3
