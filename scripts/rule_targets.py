@@ -24,7 +24,10 @@ PIN_REACH_UM = 0.5
 # the nets of the root and trunk drivers, which end at the tap drivers and the
 # SRAM clock buffers. The tree builder's nets below the taps, clock-gate inputs
 # among them, are reported apart and not judged.
-TRUNK_DRIVERS = ("clock_root", "clock_trunk_")
+# The walk from each port goes through every repeater on the trunk, repair
+# buffers among them, and stops at the taps, the SRAM clock buffers (their
+# delay stages included) and the tree builder's own buffers.
+TRUNK_ENDS = ("clock_tap_", "clock_gate_tap_", "clock_sram_", "clkbuf", "clkload")
 TRUNK_ROOT = "clock_root"
 
 failures = []
@@ -113,7 +116,7 @@ def clock_network(block, ports):
 
 
 def trunk_network(block, ports):
-    """Each clock port's net and the nets of the hand-placed trunk drivers below it, down to the
+    """Each clock port's net and the nets below it through the trunk's repeaters, down to the
     inputs of the taps and of the SRAM clock buffers."""
     trunks = []
     queue = []
@@ -129,7 +132,7 @@ def trunk_network(block, ports):
         trunks.append(net.getName())
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and is_repeater(inst.getMaster()) and inst.getName().startswith(TRUNK_DRIVERS):
+            if iterm.isInputSignal() and is_repeater(inst.getMaster()) and not inst.getName().startswith(TRUNK_ENDS):
                 following = output_net(inst)
                 if following is not None:
                     queue.append(following)
