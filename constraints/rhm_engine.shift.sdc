@@ -40,15 +40,6 @@ set_input_delay {*}$reg_reference -min 0 [get_ports {scan_in[31]}]
 set_output_delay {*}$reg_reference -max 5000 [get_ports {scan_out[31]}]
 set_output_delay {*}$reg_reference -min 0 [get_ports {scan_out[31]}]
 
-# The enable also reaches the reg_clk chain, whose tester clock it is timed
-# against there. A change timed against one tester clock and captured by the
-# other domain does not occur, because the tester sets the enable against each
-# clock with the same budget, so those two combinations are false paths.
-set_input_delay {*}$reg_reference -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_reference -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-
 # functional ports, held by the tester and strobed at mid-cycle
 set core_inputs [get_ports {core_rst_n act*_valid act*_addr[*] drfm*_ready fill_req_ready fill_rsp_valid fill_rsp_addr[*] fill_rsp_data[*] wb_ready}]
 set core_outputs [get_ports {act*_hold drfm*_valid drfm*_req[*] fill_req_valid fill_req_addr[*] fill_rsp_ready wb_valid wb_addr[*] wb_data[*]}]
