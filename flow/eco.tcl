@@ -174,13 +174,18 @@ if {[worst max] < 0 || [worst min] < 0 || [sta::max_slew_violation_count] > 0
 
   # held wiring
   # The router rejects route guides of special nets, so held nets lose theirs.
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
+  # On the second build the held round routed clean in 14 minutes and then
+  # stopped on signal 11 while writing the access points back
+  # (odb::dbITerm::setAccessPoint), so ECO_HOLD=0 routes with every net free.
   set held {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      lappend held [hold_net $net $paths $path $shape]
+  if {$::env(ECO_HOLD)} {
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set shape [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        lappend held [hold_net $net $paths $path $shape]
+      }
     }
   }
   utl::info FLW 949 "Holding the wiring of [llength $held] unchanged nets."

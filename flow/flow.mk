@@ -36,7 +36,8 @@ KEY_cts := $(call digest,flow/tree.tcl flow/clock.tcl flow/reorder.tcl flow/timi
 KEY_grt := $(call digest,flow/route.tcl flow/timing.tcl)-$(call settings,global route,detailed route)-$(KEY_cts)
 KEY_route := $(call settings,detailed route,final)-$(KEY_grt)
 ECO_REPAIR ?= 1
-KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(KEY_route)
+ECO_HOLD ?= 0
+KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(ECO_HOLD)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
 KEY_gds := $(KEY_final)
 
@@ -97,16 +98,18 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 
 # The ECO judges the routed database with extracted parasitics and repairs what
 # is left. With nothing to repair it passes the database on unchanged.
-# ECO_REPAIR=0 passes the routed database on unrepaired. During the ECO's
-# routing round the unchanged nets are held as special wiring, so the router
-# works only where the changed nets run.
+# ECO_REPAIR=0 passes the routed database on unrepaired. With ECO_HOLD=1 the
+# unchanged nets are held as special wiring during the ECO's routing round,
+# so the router works only where the changed nets run; that round routed
+# clean and then crashed writing access points back, so the default routes
+# with every net free, starting with a full router pass.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
 ifeq ($(ECO_REPAIR),0)
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
 else
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_HOLD=$(ECO_HOLD) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^eco done' $(FLOW_LOGS)/5_4_eco.log || { rm -f $@; exit 1; }
 endif
 	$(ORFS) do-5_route.sdc
