@@ -14,3 +14,18 @@ proc odb::dbObstruction_destroy {obstruction} {
   }
   odb::dbObstruction_destroy_any $obstruction
 }
+
+# net names
+# The delay stages of the clock taps and their nets share names. The
+# parasitics file then names an internal node of such a net as if it were a
+# pin of the instance, and the reader drops it (STA-1652), so each such net
+# is renamed before extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 944 "Renamed $renamed nets that shared an instance's name."
