@@ -141,12 +141,12 @@ def polygon(shape):
 
 
 def notch_corner(points):
+    """The vertex off the bounding box; a staircase core outline has one on every row along the
+    notch's vertical edge, and the lowest of them is the corner."""
     xs = [x for x, _ in points]
     ys = [y for _, y in points]
-    for x, y in points:
-        if x not in (min(xs), max(xs)) and y not in (min(ys), max(ys)):
-            return x, y
-    return None
+    inside = [(x, y) for x, y in points if x not in (min(xs), max(xs)) and y not in (min(ys), max(ys))]
+    return min(inside, key=lambda point: point[1]) if inside else None
 
 
 def l_area(points):
