@@ -55,7 +55,7 @@ proc delay_input {inst index} {
   set input [$inst findITerm A]
   set feed [$input getNet]
   set buffer [odb::dbInst_create $block $delay_master [$inst getName]_delay_$index]
-  set net [odb::dbNet_create $block [$inst getName]_delay_$index]
+  set net [odb::dbNet_create $block [$inst getName]_delay_net_$index]
   $net setSigType CLOCK
   $input disconnect
   [$buffer findITerm A] connect $feed

@@ -65,21 +65,49 @@ proc centre {group} {
   return [list [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]]
 }
 
-# A driver whose group centre falls in the notch is moved to the notch's edge.
+# Each driver goes to the legal site nearest its group's centre, in the row's
+# orientation, and is held there (FIRM), so that legalization moves the
+# registers around it rather than the driver. A driver left movable was pushed
+# up to 87 um from its place by the crowded corner of the L.
 proc place_driver {inst location} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [notch_corner [$block getCoreAreaPolygon]] notch_x notch_y
   lassign $location x y
-  if {$x > $notch_x && $y > $notch_y} {
-    if {$x - $notch_x < $y - $notch_y} {
-      set x [expr {$notch_x - 2 * $dbu}]
-    } else {
-      set y [expr {$notch_y - 2 * $dbu}]
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set left [$box xMin]
+    set right [expr {[$box xMax] - $width}]
+    if {$right < $left} continue
+    set column [expr {min(max($x, $left), $right)}]
+    set column [expr {$left + (($column - $left) / $site) * $site}]
+
+    # step right past fixed cells (taps) and drivers placed before
+    set blocked [concat [dict get $::fixed_boxes [$box yMin]] $::driver_boxes]
+    set moved 1
+    while {$moved && $column <= $right} {
+      set moved 0
+      foreach other $blocked {
+        lassign $other other_x other_y other_width
+        if {$other_y == [$box yMin] && $column < $other_x + $other_width && $other_x < $column + $width} {
+          set column [expr {$left + (($other_x + $other_width - $left + $site - 1) / $site) * $site}]
+          set moved 1
+        }
+      }
+    }
+    if {$column > $right} continue
+    set distance [expr {abs($column - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set place [list $column [$box yMin] [$row getOrient]]
     }
   }
+  lassign $place x y orient
+  lappend ::driver_boxes [list $x $y $width]
+  $inst setOrient $orient
   $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus FIRM
 }
 
 proc clock_net {name} {
@@ -88,6 +116,18 @@ proc clock_net {name} {
   return $net
 }
 
+set ::driver_boxes {}
+set ::fixed_boxes {}
+foreach row [$block getRows] {
+  dict set ::fixed_boxes [[$row getBBox] yMin] {}
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED} || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[dict exists $::fixed_boxes [$box yMin]]} {
+    dict lappend ::fixed_boxes [$box yMin] [list [$box xMin] [$box yMin] [$box getDX]]
+  }
+}
 set root [odb::dbInst_create $block $root_master clock_root]
 [$root findITerm A] connect $clock_port_net
 set root_net [clock_net core_clk_root]
