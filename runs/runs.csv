@@ -29,3 +29,10 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-20,84e80cd,first_signoff,global route,88622,,,-6.3,-6.3,9.3,0,,"867,929 um; 731 more hold buffers"
 2026-12-20,84e80cd,first_signoff,detailed route,88630,19586,,-22.8,-89.1,-6.4,0,6,"four passes and the closing pass, 2 h 57 min on 12 threads, peak 35.2 GB; extracted figures from the ECO stage and the final report"
 2026-12-20,9976fcd,first_signoff,sign-off,88630,19586,,-4070.4,,-2.3,,6,"SIGNOFF FAIL; setup on scan_in paths timed at the tester's budget, 85 slew pins at SS, 6 clock pins over 60 ps at TT; DRC and LVS pass; ECO_REPAIR=0"
+2026-12-20,121e689,clock_trunk,placement,75500,18381,52.8,-0.13,-0.31,,,,"new outline 193.968 x 219.24 um; RTL of e555d0e; ideal clocks; area is cells and macros over the core L"
+2026-12-20,2d75e64,clock_trunk,clock tree,,19340,,0.5,0,10.0,,,"trunk with 132 delay stages; 3,002 hold buffers; core_clk skew 123.2 ps SS, 86.4 ps FF"
+2026-12-20,d3be50d,clock_trunk,global route,,19381,,0.0,0,10.0,0,,"856,150 um; clock nets without root rules; 50 hold buffers, 149 repair buffers"
+2026-12-20,d3be50d,clock_trunk,detailed route,,,,-18.2,,-24.1,0,0,"five passes: 20,647, 2,623, 1,603, 63, 0 markers; 65 min on 12 threads, peak 32.0 GB; 692,720 um; extracted figures from the ECO stage; no slew violation"
+2026-12-20,4b59874,clock_trunk,eco,,,,1.1,0,10.0,,0,"29 setup and 99 hold endpoints: 21 resized, 80 hold buffers; 224 nets routed again with every net free, 505, 6, 0 markers, 29 min; the held-wiring round crashed after routing clean"
+2026-12-20,04abab6,clock_trunk,final,82134,19252,,-2.5,-3.5,8.7,,0,"flow's final report; 3,132 hold buffers, 132 delay stages; area is cells and macros; 132 delay nets renamed before extraction"
+2026-12-20,04abab6,clock_trunk,sign-off,82134,19252,,-4690.0,,8.7,,0,"SIGNOFF FAIL: gatesim (engine-miss run) and three stale pending rows; open bench, mutants, slack (func -2.5 ps on 2 endpoints, shift -4.69 ns on the reg_clk chain scan enables); goals pass at 42,526 um2"
