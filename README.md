@@ -10,89 +10,89 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. The first full build went from synthesis to
-GDS and hand-off views, and the whole `signoff run` of it ended in SIGNOFF
-FAIL (run `first_signoff`, 9976fcd, RTL of e41dc5d; record in
-`runs/first_signoff.rst`, figures in `runs/signoff.csv`). Its real misses are
-setup and hold on the scan-input paths, slew on 85 pins at SS, clock slew on 6
-pins at TT, 6 router markers and the coverage run that stopped in the hold
-deadlock. The other failures of that run were pending rows whose checks now
-pass (gate-level simulation, equivalence, RTL against netlist, structure,
-crossings, placement, macros, grid, antenna, power, IR drop, DRC, LVS,
-corners, parasitics), and those rows are gone. The RTL and flow on main are
-newer than that layout (fill credit at allocation, chains in clock-leaf
-order, the ECO and constraint fixes below) and have not been through layout
-yet. Figures below name their run and commit.
+The design is not signed off. The second full build (run `clock_trunk`, flow
+of 04abab6, RTL of e555d0e) puts the frozen RTL on the outline sized for 52%
+starting utilization, with the scripted clock trunk, and routes clean. Its
+full `signoff run` ended in SIGNOFF FAIL with 21 checks passed (record
+`runs/second_signoff.rst`, figures in `runs/signoff.csv`). What is left: the
+engine-miss deadlock of the frozen RTL (bench, gate-level simulation and
+mutants), setup of -2.5 ps on two functional endpoints, the scan enable's
+paths into the `reg_clk` chain in shift mode, and trunk wire on M4 and M5.
+The other three failures were pending rows of the first build with nothing
+left under them, now removed. Figures below name their run and commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | setup -4.07 ns on 31 scan-input paths timed at the tester's budget; with the exception of 6c0330b, -22.8 ps on 7 clock-gate enables (`signoff --only slack`, 6c0330b); hold -2.3 ps on one scan-input path | `first_signoff`, 9976fcd |
-| Slew and capacitance | Liberty limits, clock slew 60 ps | 85 pins over 320 ps at SS, 1 at TT; clock slew 72 ps on 6 pins at TT; no capacitance violation | same |
-| Routing | clean, reserved M7 tracks free | 6 markers (M2 end-of-line pair, two M6 signal-to-strap spacings); 689,672 um; 2 h 57 min on 12 threads | same |
-| DRC, LVS, antenna | no error class beyond a stock block's | pass (84 of 418 windows drawn; metal traced to pins, no device deck); no antenna violation | same |
-| IR drop | 3% of the supply from the M9 pins | pass; the flow's own analysis 1.52% VDD, 1.67% VSS | same |
-| Power | reported | 50.6 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
-| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | pass (12 runs from three random starts and all ones) | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 70,653 synthesized, 72,555 placed, 88,630 routed (12,738 hold buffers); 81,215 after the tree with the chains in leaf order | `first_signoff`, 9976fcd; `chain_order`, 907ab4e |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `clock_trunk`, 121e689 |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func setup -2.5 ps on 2 endpoints (TNS -3.5 ps); shift setup -4.69 ns on the 83 scan-enable pins of the `reg_clk` chain; hold +8.7 ps | `clock_trunk`, 04abab6 |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (85 slew pins in the first build, none now) | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after five passes, 65 min on 12 threads (2 h 57 min and 6 markers in the first build); ECO round 29 min; 692,814 um | same |
+| DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
+| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.12% on VSS | same |
+| Power | reported | 51.0 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
+| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 73,018 synthesized, 75,500 placed, 82,134 routed (3,132 hold buffers, 12,738 in the first build) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| Starting utilization | 52% of the L | 54.2% placed (54.8% at global placement for the RTL of 52be02c) | `first_signoff`; CI at cd9deb3 |
-| SLVT share | at most 28% of cells | 10.2% routed (`make vt-mix`) | `first_signoff` |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 83 to 464 flops; shift passes through all on the final database (`make scan-shift`) | `first_signoff` |
-| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | `first_signoff` |
-| Split-bank hit rate | 100% of peak | 100% | `first_signoff`; same at 52be02c |
+| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | same |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 482 or 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
+| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
+| Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches on the RTL of 02706f3; the run of the older RTL stopped in the hold deadlock | `signoff --only coverage`, 02706f3 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `first_signoff`; same at 02706f3 |
-| Protocol models | no error, under 5 minutes each | messages, messages_flow, pipeline, hold: no error (16 to 211 s) | `make model`, 02706f3 |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 129.6 ps at SS, 91.0 ps at FF; scheduler port registers +13.4 to +36.8 ps from the mean at SS (`make clock-skew`) | `first_signoff` |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 981.9 um on M2 to M5 in 528 of 776 trunk nets (miss); unpadded 0 of 26,209; reserved tracks 0 of 739 (`make rule-targets`) | `first_signoff` |
+| Intake bound | no activate lost, no crossing dropped | miss: the engine-miss run deadlocks, and the hold model overflows the intake FIFO | bench and `make model-hold`, 056c97b |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `clock_trunk`, 04abab6 |
+| Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
+| Protocol models | no error, under 5 minutes each | `hold` fails (intake FIFO overflow); the others pass | `make model`, 056c97b |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 124.1 ps at SS, 82.9 ps at FF; insertion 321.7 to 445.8 ps at SS; scheduler port registers -9.1 to +26.8 ps from the mean; SRAMs 41 ps ahead of their input registers (`make clock-skew`) | `clock_trunk`, 04abab6 |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 231.7 um on M4 and M5 in 7 of 9 trunk nets (miss); unpadded 0 of 26,952; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
+| Hand-off views | built and checked against the database | 23 checks pass (`make views-check`) | same |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
 ## Closed and open
 
 Closed: the specification, interface and integration documents, the review
-table with both review rounds, the RTL at its planned size with the intake
-FIFO, the fill credit taken at allocation and the starved mark, the
-self-checking testbench with its reference model (12 runs, 19 s together,
-passing at gate level from random starts), constraints for the `func` and
-`shift` modes, the flow to GDS and views on the L outline with the power
-grid, the reserved M7 tracks, the cell padding and 32 scan chains, and the
-project's own checks: floorplan and chains, scan shift, four-state reset, Vt
-mix, skew and insertion, and the three rule targets, each seen to fail on its
-bad cases.
+table, the RTL at its planned size, the self-checking testbench with its
+reference model and the intake probe, constraints for the `func` and `shift`
+modes with the scan enable timed in shift mode, the flow to GDS on the L
+outline sized for 52% with the power grid, the reserved M7 tracks, the cell
+padding, 32 balanced scan chains dealt out by clock leaf, the scripted clock
+trunk with its balance of register taps and SRAM clocks, the hand-off views
+with their checks, and the project's own checks (floorplan and chains, scan
+shift, four-state reset, Vt mix, skew and insertion, the three rule targets
+and the views), each seen to fail on its bad cases.
 
 Open:
 
-- The routed build misses timing and slew (table above). The ECO stage
-  repairs them by estimate (setup +2.9 ps, hold +10.0 ps, 21 slew pins), but
-  its routing round starts with a full router pass of about 50 minutes, so
-  that build ran with `ECO_REPAIR=0`. The next build runs it.
-- The RTL is not ready to freeze. The fill credit at allocation (52be02c)
-  passes the hold model, the bench, coverage and mutants, but has not been
-  through layout, and the intake FIFO depth of 28 rests on a derivation that
-  leaves out two cases (`hold-model`). At the routed standard-cell area
-  (12,523 um2 with taps) and macro area (7,063 um2), 52% would give a core L
-  of about 37,670 um2; the outline stays 189.00 x 213.57 um until the freeze.
-- Clock trunk wire on M2 to M5 (982 um): the global router's clock layer
-  range (M6 to M7 for nets above the leaves) is the only control, and this
-  OpenROAD has no per-net layer range for the detailed router. The tree is
-  the tree builder's, not the plan's hand-placed trunk.
-- The chains in clock-leaf order cut the tree's hold buffers from 12,007 to
-  5,536 (`chain_order`); they are not yet in a routed build.
+- The frozen RTL deadlocks when engine activates miss in a crowded bank
+  (`hold-model`): the bench run, its gate-level runs and the mutant draw fail
+  on it. The intake FIFO bound needs an architecture change. A candidate
+  that counts the counter region's own rows in a small store off the cache
+  path passes the models, the bench, coverage and mutants, but adds about
+  16% cells and 9.7% area, covers a counter region of 128 rows only, and has
+  not had its fresh review; it is not on main.
+- Setup of -2.5 ps on two functional endpoints after the ECO round.
+- In shift mode `scan_en` is timed against `core_clk` with the tester's
+  budget, so its paths into the `reg_clk` chain stand under the 1.25 ns
+  crossing bound and miss it by 4.69 ns; neither false paths nor a wider
+  bound are accepted by the sign-off checks.
+- Trunk wire on M4 and M5 (231.7 um, mostly behind a repair buffer on the
+  root net and on one trunk driver's net). The trunk drivers are now held at
+  their places and the root sits at the notch corner (bdeb6f6, 2,751 hold
+  buffers at the tree), but that tree has not been routed.
+- The ECO round with unchanged wiring held routes its nets clean in 14
+  minutes and then crashes writing access points back, so the default ECO
+  routes with every net free.
 
 Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
-port sequence shows them. The locked planned size (`cells = 100000`) differs
-from the statement of work's estimate (`locked-cells`). Verilator returned an
-associative array's random default from a conditional read in the bench's
-controller under random starts; the read is now spelt out (6761634). CI
-(`make ci`) on a clean clone with an empty HOME passed 9 steps, 0 failed, in
-21 min 44 s at cd9deb3; later commits change only the README, the pending
-list and runs/.
+port sequence shows them. The clock gates lead their registers by 82 to
+138 ps at SS, which the gate-enable paths pay for. CI (`make ci`) on a clean
+clone with an empty HOME passed 9 steps, 0 failed, in 15 min 46 s at bdeb6f6
+on five cores, beside the sign-off run; later commits change only documents,
+runs/ and the pending list.
 
 ## Layout of the repository
 
@@ -107,7 +107,7 @@ list and runs/.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification (`plan.rst`), interface, integration notes, review, models |
 | `runs/` | run table, run records and the layout picture |
-| `tests/` | SRAM model test and the cases that the project's checks must reject |
+| `tests/` | SRAM model test, the bench probe and the cases that the project's checks must reject |
 
 ## Use
 
@@ -118,11 +118,13 @@ folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the flow through global placement with its checks, `signoff --early` on the placed database, the floorplan and chain check with its bad cases, and the scan shift with its bad cases |
+| `make ci` | the test command: lock, design, bench, mutants and coverage through `signoff`, the flow through global placement with its constraint checks, `signoff --early` on the placed database, the floorplan and chain check with its bad cases, and the scan shift with its bad cases |
 | `make bench` | `signoff run signoff/rhm_engine.toml --only lock,design,bench` |
-| `make model` | the three protocol models under rumur (`model-counterexamples` shows the earlier rules failing) |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow to each stage, into `build/flow`; views into `build/flow/views` |
-| `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks (`ECO_REPAIR=0` passes the routed database on unrepaired) |
+| `make model` | the protocol models under rumur (`model-hold` runs the hold models alone, `model-counterexamples` shows the earlier rules failing) |
+| `make bench-probe`, `make bench-probe-bad` | the bench with a probe bound into the intake FIFOs and input buffers, which fails on any overflow, and its bad case |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds unchanged wiring during the ECO's routing) |
+| `make views` (`make handoff`), `make views-check`, `make views-check-bad` | the hand-off views into `build/flow/views`: GDS, netlist with and without supply pins, SPEF and Liberty at SS and FF, the LEF abstract with the reserved M7 tracks open, a stand-alone SDC for each mode and the extracted timing reports; each view checked against the database and netlist, and the spoiled copies that the checks must reject |
+| `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks, the view checks among them |
 | `make layout-picture` | a PNG of the final GDS's routing metals |
 | `make reset-xcheck`, `make vt-mix`, `make scan-shift`, `make rule-targets`, `make clock-skew` | four-state reset simulation in Icarus, Vt count, shift through every chain, the three rule targets on the routed database, and skew and insertion; each has a `-bad` target that must fail |
 | `make lint`, `make sram-model-test` | Verilator lint, and the SRAM model test that must fail on the kit's OR-ing model |
