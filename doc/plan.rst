@@ -601,16 +601,24 @@ The sinks (register and clock-gate clock pins) are halved at the median of
 the longer side of their spread, twice for the four trunk drivers
 (``clock_trunk_0`` to ``_3``, BUFx16f) and twice more for the sixteen taps
 (``clock_tap_N_M``, BUFx16f), so each tap drives about a sixteenth of the
-sinks over a similar area. Each driver is placed at the centre of its sinks.
+sinks over a similar area. The clock gates of each quarter share a gate tap.
+Each driver is held at the legal site nearest the centre of its sinks, so
+that legalization moves the registers around it.
 The tree builder then builds a tree below each tap and below each clock
 gate, with at most 16 sinks in a leaf cluster of at most 30 um, which keeps
 the leaf slew under the kit's 60 ps at TT. ``reg_clk`` keeps a small tree of
 the tree builder's own in the left strip.
 
+Most registers (12,468 of 15,052) sit behind the 326 clock gates and arrive
+one gate and one subtree later than the registers on the register taps.
+``flow/clock.tcl`` therefore measures the mean late arrival of the gated
+registers at SS after the tree is built and adds BUFx4 stages ahead of each
+register tap until its registers are within 8 ps of that mean. The port
+registers then sit near the mean arrival, from which the port budgets count.
+
 Each SRAM clock pin has its own BUFx12 beside the macro, driven by the
-trunk driver nearest to it. The macros are therefore clocked one level above
-the taps, about two buffer levels ahead of the registers around them, which
-meets most of their 50 ps of input hold without hold buffers.
+trunk driver nearest to it, and delayed in the same way to 50 ps ahead of
+the gated registers' mean, the input hold that the macro views ask for.
 
 The clock-layer rule covers the trunk: the nets of the ``core_clk`` and
 ``reg_clk`` ports and the outputs of the root and the trunk drivers, which
