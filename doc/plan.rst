@@ -542,7 +542,8 @@ subchannel 1's 53 on its horizontal inner edge, with ``core_clk`` and
 bottom edge, left of the bottom-right arm, and the 85 register-port pins and
 65 scan pins on the left edge below the top-left arm's macros. Each group is
 spread evenly over its span, on M4 tracks along vertical edges and M5 tracks
-along horizontal ones:
+along horizontal ones (spans measured on the final database of run
+``clock_trunk``):
 
 .. list-table::
    :header-rows: 1
@@ -553,20 +554,20 @@ along horizontal ones:
      - Pitch (um)
    * - Subchannel 0
      - 53
-     - 80.3
-     - 1.52
+     - 81.2
+     - 1.56
    * - Subchannel 1
      - 53
-     - 70.6
-     - 1.33
+     - 71.2
+     - 1.37
    * - Fill and writeback
      - 364
-     - 109.4
-     - 0.30
+     - 112.0
+     - 0.31
    * - Register and scan
      - 150
-     - 101.9
-     - 0.68
+     - 106.8
+     - 0.72
 
 Power grid. Rails are on M1 and M2. Straps are on M8 (horizontal, 0.144 um
 wide at a 5.4 um pitch, midway between rails) and M9 (vertical, 1.6 um wide),
