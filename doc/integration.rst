@@ -9,12 +9,10 @@ Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
 Every figure below names the run that gave it. Positions, timing and power
-come from run ``first_signoff`` (routed database of 9976fcd, RTL of e41dc5d,
-on the earlier 189.00 x 213.57 um outline), with the hand-off views written
-from that database by the hand-off flow of 45878d5. The SRAM macros
-have typical views only, so any figure that includes their arcs or their
-power is an estimate. The outline below is the next build's. Pin and strap
-positions will move with it and must be taken from that build's LEF.
+come from run ``clock_trunk`` (flow of 04abab6, RTL of e555d0e), whose final
+database has the outline below, with the hand-off views written from that
+database by the same flow. The SRAM macros have typical views only, so any
+figure that includes their arcs or their power is an estimate.
 
 Outline
 -------
@@ -58,8 +56,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``first_signoff``, where the notch was
-at x = 113.4 um and y = 128.25 um:
+ones. Positions are pin centres in run ``clock_trunk``, as its LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -73,37 +70,37 @@ at x = 113.4 um and y = 128.25 um:
      - 53
      - notch, vertical inner edge
      - M4
-     - y = 132.01 to 210.83
+     - y = 135.28 to 216.44
    * - Subchannel 1 (``act1_*``, ``drfm1_*``)
      - 53
      - notch, horizontal inner edge
      - M5
-     - x = 117.08 to 186.35
+     - x = 120.06 to 191.29
    * - ``core_clk``
      - 1
      - notch, vertical inner edge
      - M4
-     - y = 129.23
+     - y = 132.49
    * - ``core_rst_n``
      - 1
      - notch, horizontal inner edge
      - M5
-     - x = 114.40
+     - x = 117.37
    * - Fill and writeback (``fill_*``, ``wb_*``)
      - 364
      - bottom
      - M5
-     - x = 2.17 to 111.23
-   * - Register port (``reg_*``, ``reg_clk`` at y = 46.48)
+     - x = 2.17 to 114.20
+   * - Register port (``reg_*``, ``reg_clk`` at y = 48.97)
      - 85
      - left
      - M4
-     - y = 46.48 to 103.55
+     - y = 48.97 to 109.21
    * - Scan (``scan_en``, ``scan_in[31:0]``, ``scan_out[31:0]``)
      - 65
      - left
      - M4
-     - y = 2.32 to 45.80
+     - y = 2.36 to 48.25
 
 Each group is spread evenly over its span. The order of the pins within a
 group is the placer's and is given by the LEF.
@@ -112,19 +109,20 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``first_signoff`` there are 18 VDD straps at
-x = 7.536 + 10.24k um (k = 0 to 17) and 19 VSS straps at
-x = 2.416 + 10.24k um (k = 0 to 18), left edges given. Straps left of the
-notch run from about y = 1.04 to 212.53 um, and those right of it end at
-y = 127.25 um. The block's M8 straps (0.144 um wide at a 5.4 um pitch) are
-not pins and lie under the M8 obstruction. Rails are on M1 and M2.
+the height of its arm. In run ``clock_trunk`` there are 19 VDD straps at
+x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
+(k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
+about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
+below the notch at y = 130.49 um. The block's M8 straps (0.144 um wide at
+a 5.4 um pitch) are not pins and lie under the M8 obstruction. Rails are on
+M1 and M2.
 
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
-SRAM and 2 mW for each tag SRAM. The flow's analysis in run
-``first_signoff`` read 1.52% on VDD and 1.67% on VSS, which is 51% and 56% of
-the limit. Sign-off put the block's power at 50.6 mW in that run. Both are
-estimates, because the SRAM power comes from their typical Liberty and the
+SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
+``clock_trunk`` read 1.78% on VDD and 1.12% on VSS, which is 59% and 37% of
+the limit, and put the block's power at 51.0 mW. Both are estimates,
+because the SRAM power comes from their typical Liberty and the
 macro budgets.
 
 The processor must:
@@ -132,10 +130,11 @@ The processor must:
 - land a strap of its own on every M9 pin strap of the block, at the strap's
   x position and no wider than 1.6 um, because the LEF leaves the M9 columns
   of the pins open and obstructs M9 everywhere else over the L,
-- feed all 37 straps, because the block's figure assumes a source on each,
+- feed all 38 straps, because the block's figure assumes a source on each,
 - hold the drop of its own grid down to the block's pins within what its
   supply budget leaves after the block's share, because the two drops add.
-  With the block at 1.67% of the supply, that is the budget less 1.67%.
+  With the block at 1.78% of the supply on VDD and 1.12% on VSS, that is
+  the budget less those figures.
 
 Clocks
 ------
@@ -143,7 +142,7 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``first_signoff``
+from each clock pin to the registers' clock pins, in run ``clock_trunk``
 with extracted parasitics, is:
 
 .. list-table::
@@ -156,23 +155,23 @@ with extracted parasitics, is:
      - Registers
    * - ``core_clk``
      - SS
-     - 338.3
-     - 292.1 to 421.7
-     - 14,371
+     - 383.3
+     - 321.7 to 445.8
+     - 14,969
    * - ``core_clk``
      - FF
-     - 199.3
-     - 170.4 to 261.5
-     - 14,371
+     - 240.9
+     - 196.2 to 279.0
+     - 14,969
    * - ``reg_clk``
      - SS
-     - 70.5
-     - 69.7 to 71.7
+     - 67.5
+     - 66.5 to 68.2
      - 83
    * - ``reg_clk``
      - FF
-     - 41.8
-     - 41.0 to 42.9
+     - 40.1
+     - 39.2 to 40.7
      - 83
 
 The processor balances its clock to the block's port registers against the
@@ -201,34 +200,35 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 96% (32.4 ps slack)
-     - 40% (463.7 ps slack)
+     - 84% (127.0 ps slack)
+     - 43% (437.9 ps slack)
    * - ``core_rst_n``
      - ``core_clk``
      - 440
      - 772.5
-     - 92% (60.5 ps slack)
+     - 94% (49.1 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
      - 625
      - 587.5
-     - 56% (260.7 ps slack)
-     - 49% (296.7 ps slack)
+     - 68% (188.1 ps slack)
+     - 44% (331.6 ps slack)
    * - ``reg*`` (without ``reg_rst_n``)
      - ``reg_clk``
      - 5,000
      - 4,700
-     - 6% (4,407.5 ps slack)
-     - 4% (4,507.6 ps slack)
+     - 6% (4,400.9 ps slack)
+     - 3% (4,539.9 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
 at SS, over the inside budget, from the hand-off reports of run
-``first_signoff``. It includes the port register's offset from the mean and
+``clock_trunk``. It includes the port register's offset from the mean and
 its setup time. The worst input of each core group does not end at a port
-register: ``drfm0_ready`` reaches the queue's rate timers through logic,
-``core_rst_n`` the reset of the register file's counters, and
-``fill_rsp_valid`` the enable of the fill port's clock gate.
+register: ``drfm0_ready`` reaches the DRFM request register of a queue
+through logic, ``core_rst_n`` the enable of a statistics counter's clock gate
+in the register file, and ``fill_rsp_valid`` the fill port's count of
+outstanding fills.
 Hold is checked at FF with a minimum outside
 delay of 0 from the mean, and every group holds with margin in that run:
 
@@ -239,26 +239,26 @@ delay of 0 from the mean, and every group holds with margin in that run:
      - Hold slack at FF, inputs (ps)
      - Hold slack at FF, outputs (ps)
    * - ``act*``, ``drfm*``
-     - 31.6
-     - 49.0
+     - 27.3
+     - 28.0
    * - ``core_rst_n``, ``reg_rst_n``
-     - 18.3
+     - 19.0
      -
    * - ``fill*``, ``wb*``
-     - 20.7
-     - 29.7
-   * - ``reg*``
-     - 12.5
-     - 41.0
-   * - ``scan*``
-     - 11.6
+     - 39.5
      - 25.7
+   * - ``reg*``
+     - 13.4
+     - 41.8
+   * - ``scan*``
+     - 16.5
+     - 8.9
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` misses
-setup at SS by 22.8 ps on clock-gate enables in that run, and 85 pins exceed
-the slew limit at SS. These are misses of the block's own and leave the port
-figures unchanged.
+setup at SS by 2.5 ps in that run, on two endpoints with the worst in bank
+0's data write line, and no pin exceeds the slew or capacitance limit. The
+miss is the block's own and leaves the port figures unchanged.
 
 In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
 them, has the tester's budget of 5 ns outside.
@@ -289,11 +289,11 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 14,454 flops (run ``first_signoff``).
-Chains 0 to 30 are clocked by ``core_clk`` and chain 31, of 83 flops, by
-``reg_clk``. The chains hold 83 to 464 flops, so a pattern takes 464 shift
-cycles and one capture cycle, 4.65 us at the 10 ns shift period. Clock gates
-are transparent while ``scan_en`` is high.
+The block has 32 scan chains over its 15,052 flops (run ``clock_trunk``).
+Chains 0 to 30 are clocked by ``core_clk`` and hold 482 or 483 flops each,
+and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 483
+shift cycles and one capture cycle, 484 cycles or 4.84 us at the 10 ns shift
+period. Clock gates are transparent while ``scan_en`` is high.
 
 The tester drives ``scan_in``, ``scan_en`` and every functional input at
 mid-cycle and strobes ``scan_out`` and every output at mid-cycle, which gives
@@ -301,15 +301,19 @@ mid-cycle and strobes ``scan_out`` and every output at mid-cycle, which gives
 are unrelated. In functional mode ``scan_en`` must be held low, and the
 functional constraints hold it low by case analysis.
 
-In the shift reports of run ``first_signoff`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,959.9 ps of setup
-slack or more, and hold reads as in the functional mode. The worst path of
-the scan inputs, and of ``reg_clk``, misses setup by 4,555.8 ps at SS, from
-``scan_en`` to a scan-enable pin of the ``reg_clk`` chain. The shift constraints time
-``scan_en`` against ``core_clk`` alone, so these paths fall under the
-one-core-cycle bound between the two clocks. The enable settles before
-shifting starts, so the miss is a gap in the constraints rather than a need
-of the tester, and it is open.
+In the shift reports of run ``clock_trunk`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,976.6 ps of setup
+slack or more, and hold reads as in the functional mode.
+
+Shift mode does not close. The paths from ``scan_en`` into the ``reg_clk``
+chain miss the 1.25 ns crossing bound by 4.69 ns at SS in the sign-off of run
+``clock_trunk``, on 83 endpoints (the hand-off shift report reads
+4,663.5 ps). They are the worst paths of the scan inputs and of
+``reg_clk``. The shift constraints time ``scan_en`` against ``core_clk``
+alone, so these paths are crossings between the two clocks, and the tester's
+5 ns outside budget by itself exceeds the bound. The enable settles before
+shifting starts, so the tester needs nothing further, but the miss stands
+in sign-off and is open.
 
 Manufacturability rules
 -----------------------
@@ -326,10 +330,11 @@ The block applies three rules, which are tightenings of the kit:
 
 ``make rule-targets`` checks the three targets on the routed database: no
 trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``first_signoff`` the reserved tracks and
-the padding met their targets and the trunk did not (981.9 um on M2 to M5).
+shape on a reserved track. In run ``clock_trunk`` the reserved tracks and
+the padding met their targets and the trunk did not (231.7 um on M4 and M5
+in 7 of its 9 nets).
 
-The reserved tracks, in the block's coordinates from run ``first_signoff``:
+The reserved tracks, in the block's coordinates from run ``clock_trunk``:
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +352,7 @@ The reserved tracks, in the block's coordinates from run ``first_signoff``:
    * - Open width in the LEF
      - 0.096 um (the wire and 0.032 um of M7 spacing on each side)
    * - Count
-     - 739 of 2,953 tracks, each over the full height of the L at its x
+     - 758 of 3,031 tracks, each over the full height of the L at its x
 
 The processor applies the rule by placing the block so that
 x = 0.016 + 0.256k um in block coordinates lands on its own M7 tracks, and
