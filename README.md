@@ -90,9 +90,8 @@ Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
 port sequence shows them. The clock gates lead their registers by 82 to
 138 ps at SS, which the gate-enable paths pay for. CI (`make ci`) on a clean
-clone with an empty HOME passed 9 steps, 0 failed, in 15 min 46 s at bdeb6f6
-on five cores, beside the sign-off run; later commits change only documents,
-runs/ and the pending list.
+clone with an empty HOME passed 9 steps, 0 failed, in 17 min 7 s at 5b76f68;
+later commits change only the README.
 
 ## Layout of the repository
 
