@@ -120,12 +120,94 @@ proc hold_net {net paths path shape} {
   return [list $net $wire $swire]
 }
 
+# clock slew
+# The kit limits the slew at register clock pins to 60 ps at TT, a corner
+# that the flow does not load. The leaf nets below the clock gates are
+# wire-bound: in run clean_signoff twelve registers of one gate spread over
+# 26 x 19 um took 83 um of wire and 70.4 ps at TT (73.6 ps at SS), and larger
+# drivers took that only to 67 ps. A leaf driver whose registers exceed
+# ECO_CLOCK_SLEW ps at SS is therefore split in two. A copy of it, on the
+# same input, takes the registers beyond the median of their longer spread
+# and stands at their centre. Clock-gate inputs are not register clock pins
+# and are left out.
+proc slow_leaf_drivers {limit} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {$name ni $drivers} { lappend drivers $name }
+    }
+  }
+  return $drivers
+}
+
+proc worst_register_clock_slew {} {
+  set worst 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc split_leaf {block name} {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    utl::warn FLW 1008 "Clock leaf driver $name is a [$master getName], not a buffer, and is left as it is."
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {[llength $sinks] < 2} { return 0 }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set order [lsort -integer -index $axis [lmap iterm $sinks x $xs y $ys { list $iterm $x $y }]]
+  set half [lrange $order [expr {[llength $order] / 2}] end]
+
+  set copy [odb::dbInst_create $block $master ${name}_split]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $half {
+    lassign $entry iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setOrient R0
+  $copy setLocation [expr {$sum_x / [llength $half]}] [expr {$sum_y / [llength $half]}]
+  $copy setPlacementStatus PLACED
+  return 1
+}
+
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set slow_leaves [slow_leaf_drivers $clock_slew_limit]
+puts [format "routed register clock slew %.1f ps, %d leaf drivers over %s ps" \
+  [worst_register_clock_slew] [llength $slow_leaves] $clock_slew_limit]
+
 # setup, hold, electrical limits and router markers
 # Every edit is made inside an incremental global route. A Vt swap made
 # outside one crashed the session in the router's callback (signal 11 in
 # GlobalRouter::addDirtyNet on the routed database).
 if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_violation_count] > 0
-    || [sta::max_capacitance_violation_count] > 0 || $markers > 0} {
+    || [sta::max_capacitance_violation_count] > 0 || $markers > 0 || [llength $slow_leaves] > 0} {
   remove_fillers
   set masters {}
   foreach inst [$block getInsts] {
@@ -134,6 +216,11 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   set before [net_pins $block]
 
   global_route -start_incremental
+  set split 0
+  foreach name $slow_leaves {
+    incr split [split_leaf $block $name]
+  }
+  utl::info FLW 1009 "Split $split clock leaf drivers whose registers were over $clock_slew_limit ps."
   repair_design
   # The second build's round repaired setup to +1.1 ps on the router's
   # extraction, and sign-off read -2.5 ps on the rerouted nets. Setup is
