@@ -46,3 +46,10 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-21,ddc7a30,trunk_crossings,detailed route,,,,-35.9,,-5.8,,0,"first attempt killed out of memory at 32 min beside a full sign-off; again alone on 12 threads: seven passes, 20,433 to 0 markers, 61 min, peak 31.6 GB, 690,884 um; trunk wire on M4/M5 2.89 um in 3 of 7 nets (10.17 um in clock_guides)"
 2026-12-21,ddc7a30,trunk_crossings,eco,,,,10.0,0,10.0,,0,"96 setup and 189 hold endpoints (180 hold buffers); 434 nets routed again, 647, 15, 7, 0 markers; 44 min with extraction"
 2026-12-21,ddc7a30,trunk_crossings,final,,,,,,,,,"failed: seven VDD rail segments between SRAM columns lost their only stack (PSM-0069 in the final report); change taken back in 4ed6bd2"
+2026-12-21,9cc5013,clean_signoff,placement,75584,,,,,,,,"clean checkout, empty build cache, 12 threads; 73,026 cells synthesized; synthesis to placement 14 min"
+2026-12-21,9cc5013,clean_signoff,clock tree,81490,,,0.2,0,9.9,,,"2,710 hold buffers"
+2026-12-21,9cc5013,clean_signoff,global route,,,,0.0,0,9.9,0,,"474.2 um of clock guides in 17 nets moved into M6 and M7; 230 rail stacks removed under the trunk's M6 guides, 20 kept"
+2026-12-21,9cc5013,clean_signoff,detailed route,,,,-14.5,,-15.2,,0,"eight passes, 20,629 to 0 markers, 67 min on 12 threads, peak 32.1 GB, 693,226 um; extracted figures from the ECO stage; trunk wire on M4/M5 2.80 um in 3 of 7 nets"
+2026-12-21,9cc5013,clean_signoff,eco,,,,10.0,0,10.0,,0,"117 setup endpoints (62 resized), 163 hold endpoints (157 hold buffers); 501 nets routed again, 923, 13, 5, 0 markers; 43 min with extraction"
+2026-12-21,9cc5013,clean_signoff,final,81860,,,7.6,0,9.7,,0,"flow's final report; 2,917 hold buffers; grid connected; GDS 2 h 42 min after the checkout"
+2026-12-21,9cc5013,clean_signoff,sign-off,,,,7.6,0,9.1,,,"SIGNOFF FAIL: clock slew 70.4 ps at TT on 10 registers (limit 60); open bench, mutants, gatesim; IR drop 2.28% VDD, 2.03% VSS; release bars fail on the same four"
