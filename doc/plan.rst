@@ -613,8 +613,11 @@ Each driver is held at the legal site nearest the centre of its sinks, so
 that legalization moves the registers around it.
 The tree builder then builds a tree below each tap and below each clock
 gate, with at most 16 sinks in a leaf cluster of at most 30 um, which keeps
-the leaf slew under the kit's 60 ps at TT. ``reg_clk`` keeps a small tree of
-the tree builder's own in the left strip.
+the leaf slew under the kit's 60 ps at TT on nearly every leaf. A routed leaf
+whose registers still exceed 55 ps at SS (the slew at SS reads a few ps
+above TT on these wire-bound nets) has its driver split in two by the ECO
+round, each half driving the registers on its side. ``reg_clk`` keeps a
+small tree of the tree builder's own in the left strip.
 
 Most registers (12,468 of 15,052) sit behind the 326 clock gates and arrive
 one gate and one subtree later than the registers on the register taps.
