@@ -9,10 +9,11 @@ Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
 Every figure below names the run that gave it. Positions, timing and power
-come from run ``clock_guides`` (flow of 952e4f6, RTL of e555d0e), whose final
-database has the outline below, with the hand-off views written from that
-database by the same flow. The SRAM macros have typical views only, so any
-figure that includes their arcs or their power is an estimate.
+come from run ``clean_signoff``, a clean build of 9cc5013 (RTL of e555d0e,
+constraints of b2fd156, flow of 2db7b53), whose final database has the
+outline below, with the hand-off views written from that database by the
+same flow. The SRAM macros have typical views only, so any figure that
+includes their arcs or their power is an estimate.
 
 Outline
 -------
@@ -56,7 +57,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``clock_guides``, as its LEF gives them:
+ones. Positions are pin centres in run ``clean_signoff``, as its LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +110,7 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``clock_guides`` there are 19 VDD straps at
+the height of its arm. In run ``clean_signoff`` there are 19 VDD straps at
 x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
 (k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
 about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
@@ -120,7 +121,7 @@ M1 and M2.
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
 SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
-``clock_guides`` read 1.78% on VDD and 1.12% on VSS, which is 59% and 37% of
+``clean_signoff`` read 2.28% on VDD and 2.03% on VSS, which is 76% and 68% of
 the limit, and put the block's power at 50.9 mW. Both are estimates,
 because the SRAM power comes from their typical Liberty and the
 macro budgets.
@@ -133,7 +134,7 @@ The processor must:
 - feed all 38 straps, because the block's figure assumes a source on each,
 - hold the drop of its own grid down to the block's pins within what its
   supply budget leaves after the block's share, because the two drops add.
-  With the block at 1.78% of the supply on VDD and 1.12% on VSS, that is
+  With the block at 2.28% of the supply on VDD and 2.03% on VSS, that is
   the budget less those figures.
 
 Clocks
@@ -142,7 +143,7 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``clock_guides``
+from each clock pin to the registers' clock pins, in run ``clean_signoff``
 with extracted parasitics, is:
 
 .. list-table::
@@ -155,23 +156,23 @@ with extracted parasitics, is:
      - Registers
    * - ``core_clk``
      - SS
-     - 320.8
-     - 271.2 to 369.7
+     - 319.4
+     - 272.5 to 369.0
      - 14,969
    * - ``core_clk``
      - FF
-     - 196.0
-     - 161.3 to 230.8
+     - 194.5
+     - 161.1 to 228.9
      - 14,969
    * - ``reg_clk``
      - SS
-     - 68.0
-     - 66.6 to 69.4
+     - 67.0
+     - 66.4 to 68.0
      - 83
    * - ``reg_clk``
      - FF
-     - 40.4
-     - 38.7 to 41.7
+     - 39.8
+     - 39.2 to 40.8
      - 83
 
 The processor balances its clock to the block's port registers against the
@@ -200,32 +201,32 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 85% (113.6 ps slack)
-     - 44% (433.1 ps slack)
+     - 86% (104.5 ps slack)
+     - 42% (449.1 ps slack)
    * - ``core_rst_n``
      - ``core_clk``
      - 440
      - 772.5
-     - 93% (55.7 ps slack)
+     - 94% (47.9 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
      - 625
      - 587.5
-     - 68% (189.0 ps slack)
-     - 45% (324.3 ps slack)
+     - 69% (182.1 ps slack)
+     - 39% (360.2 ps slack)
    * - ``reg*`` (without ``reg_rst_n``)
      - ``reg_clk``
      - 5,000
      - 4,700
-     - 6% (4,401.2 ps slack)
-     - 4% (4,533.4 ps slack)
+     - 6% (4,404.5 ps slack)
+     - 4% (4,530.7 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
 at SS, over the inside budget, from the hand-off reports of run
-``clock_guides``. It includes the port register's offset from the mean and
+``clean_signoff``. It includes the port register's offset from the mean and
 its setup time. The worst input of each core group does not end at a port
-register: ``drfm0_ready`` reaches the DRFM request register of a queue
+register: ``drfm1_ready`` reaches the DRFM request register of a queue
 through logic, ``core_rst_n`` a statistics counter in the register file,
 and ``fill_rsp_valid`` the fill port's count of
 outstanding fills.
@@ -239,25 +240,27 @@ delay of 0 from the mean, and every group holds with margin in that run:
      - Hold slack at FF, inputs (ps)
      - Hold slack at FF, outputs (ps)
    * - ``act*``, ``drfm*``
-     - 28.4
-     - 32.1
+     - 28.3
+     - 33.5
    * - ``core_rst_n``, ``reg_rst_n``
-     - 21.7
+     - 19.0
      -
    * - ``fill*``, ``wb*``
-     - 27.1
-     - 33.8
+     - 25.7
+     - 30.0
    * - ``reg*``
-     - 12.9
-     - 42.4
+     - 13.9
+     - 43.1
    * - ``scan*``
-     - 17.0
-     - 24.5
+     - 14.0
+     - 15.9
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` meets
-setup at SS with 6.6 ps and hold at FF with 9.8 ps in the sign-off of that
-run, and no pin exceeds the slew or capacitance limit.
+setup at SS with 7.6 ps and hold at FF with 9.7 ps in the sign-off of that
+run, and no pin exceeds the slew or capacitance limit. The clock slew limit
+of 60 ps at TT is exceeded, however, on 10 of the 15,052 register clock pins
+(70.4 ps at worst), so that sign-off fails its clock check.
 
 In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
 them, has the tester's budget of 5 ns outside.
@@ -288,7 +291,7 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 15,052 flops (run ``clock_guides``).
+The block has 32 scan chains over its 15,052 flops (run ``clean_signoff``).
 Chains 0 to 30 are clocked by ``core_clk`` and hold 482 or 483 flops each,
 and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 483
 shift cycles and one capture cycle, 484 cycles or 4.84 us at the 10 ns shift
@@ -302,19 +305,19 @@ clock once a cycle. The two clocks may have their edges apart within the
 cycle. In functional mode ``scan_en`` must be held low, and the functional
 constraints hold it low by case analysis.
 
-In the shift reports of run ``clock_guides`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,983.2 ps of setup
+In the shift reports of run ``clean_signoff`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,975.4 ps of setup
 slack or more, and hold reads as in the functional mode.
 
 The shift constraints launch ``scan_en`` from a virtual tester clock whose
-latency is the mean register arrival of ``core_clk`` (320.8 ps at SS and
-196.0 ps at FF in run ``clock_guides``, given as numbers in the hand-off
+latency is the mean register arrival of ``core_clk`` (319.4 ps at SS and
+194.5 ps at FF in run ``clean_signoff``, given as numbers in the hand-off
 file). Its paths into both domains are then timed at the shift period: in
-the ``slack`` run ``shift_enable`` on the database of ``clock_guides`` they
-meet setup at SS with 3.42 ns (``core_clk`` flops) and 3.80 ns (the
-``reg_clk`` chain). Timed against ``core_clk`` alone, the enable's paths into
-the ``reg_clk`` chain had been crossings and missed the 1.25 ns bound by
-4.74 ns.
+the sign-off of run ``clean_signoff`` they meet setup at SS with 3.62 ns
+(``core_clk`` flops) and 4.07 ns (the ``reg_clk`` chain). Timed against
+``core_clk`` alone, on the database of run ``clock_guides``, the enable's
+paths into the ``reg_clk`` chain had been crossings and missed the 1.25 ns
+bound by 4.74 ns.
 
 Manufacturability rules
 -----------------------
@@ -333,12 +336,12 @@ The block applies three rules, which are tightenings of the kit:
 
 ``make rule-targets`` checks the three targets on the routed database: no
 trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``clock_guides`` the reserved tracks and
-the padding met their targets and the trunk did not (10.2 um on M4 and M5
-in 5 of its 7 nets, where the trunk dips under the grid's via stacks at the
-M9 straps).
+shape on a reserved track. In run ``clean_signoff`` the reserved tracks and
+the padding met their targets and the trunk did not (2.80 um on M4 and M5
+in 3 of its 7 nets, in short M5 jogs between M6 runs and where the trunk
+leaves a driver's output or approaches a tap's input).
 
-The reserved tracks, in the block's coordinates from run ``clock_guides``:
+The reserved tracks, in the block's coordinates from run ``clean_signoff``:
 
 .. list-table::
    :header-rows: 1

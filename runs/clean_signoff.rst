@@ -67,7 +67,9 @@ Trunk wire left
     ok   listed instances without padding: 0 of 26952 with less than one site (0.054 um) to a neighbour, target 0
     ok   block shapes on reserved M7 tracks: 0 shapes on 758 reserved tracks (one in 4 of 3031, first at x 0.016 um, 0.032 um wide), target 0
 
-No dip across a strap column is left. The eight pieces are of three kinds:
+None of it is a dip to M4 across a strap column, as in the earlier builds,
+although three of the M5 jogs lie inside a strap column. The eight pieces
+are of three kinds:
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +79,8 @@ No dip across a strap column is left. The eight pieces are of three kinds:
      - Where
    * - ``core_clk_trunk_3``
      - M5 0.128 um three times, M5 0.448 um
-     - vertical jogs between two M6 tracks at y 107.3 um (x 150.5, 151.8
-       and 172.0 um), and the rise from the driver ``clock_trunk_3``
+     - vertical jogs between two M6 tracks, at y 107.3 um (x 150.5, 151.8
+       and 172.0 um) and at x 113.4 um, y 105.2 to 105.6 um
    * - ``core_clk_trunk_2``
      - M5 1.252 um
      - the rise from the output of the driver ``clock_trunk_2`` to M6
@@ -105,8 +107,8 @@ No dip across a strap column is left. The eight pieces are of three kinds:
      - whole
 
 The target is missed after five attempts and stays in ``signoff/pending``
-with this figure. What is left is where the router leaves or meets a trunk
-pin and where an M6 run changes track. Not tried: keeping the rail stacks
+with this figure. What is left is where an M6 run changes track and where
+the router leaves or meets a trunk pin. Not tried: keeping the rail stacks
 away from the trunk drivers' and taps' output and input pins when they are
 placed, and routing the trunk nets in a round of their own on the routed
 database with the free M4 and M5 space along their M6 runs blocked.

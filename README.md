@@ -86,8 +86,8 @@ Open:
   not cure it, so the ECO round now splits such a driver (21c54d7); its
   build has not finished.
 - Trunk wire on M4 and M5 (2.80 um in 3 of 7 trunk nets, fifth attempt):
-  M5 jogs where an M6 run changes track, the rises from two trunk drivers'
-  outputs to M6, and two approaches to tap inputs that start just beyond
+  M5 jogs where an M6 run changes track, the rise from one trunk driver's
+  output to M6, and two approaches to tap inputs that start just beyond
   the check's 0.5 um pin reach. The dips across the M9 strap columns of the
   earlier builds (10.2 um) are gone since the rail stacks under the trunk's
   M6 guides are removed with two kept on every rail segment, which costs
