@@ -9,10 +9,11 @@ Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
 Every figure below names the run that gave it. Positions, timing and power
-come from run ``clean_signoff``, a clean build of 9cc5013 (RTL of e555d0e,
-constraints of b2fd156, flow of 2db7b53), whose final database has the
-outline below, with the hand-off views written from that database by the
-same flow. The SRAM macros have typical views only, so any figure that
+come from run ``clock_split``, which carries the database of run
+``clean_signoff`` (a clean build of 9cc5013: RTL of e555d0e, constraints of
+b2fd156, flow of 2db7b53) through the ECO round of 21c54d7 to GDS. Its final
+database has the outline below, with the hand-off views written from that
+database by the same flow. The SRAM macros have typical views only, so any figure that
 includes their arcs or their power is an estimate.
 
 Outline
@@ -57,7 +58,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``clean_signoff``, as its LEF gives them:
+ones. Positions are pin centres in run ``clock_split``, as its LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``clean_signoff`` there are 19 VDD straps at
+the height of its arm. In run ``clock_split`` there are 19 VDD straps at
 x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
 (k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
 about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
@@ -121,7 +122,7 @@ M1 and M2.
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
 SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
-``clean_signoff`` read 2.28% on VDD and 2.03% on VSS, which is 76% and 68% of
+``clock_split`` read 2.28% on VDD and 2.03% on VSS, which is 76% and 68% of
 the limit, and put the block's power at 50.9 mW. Both are estimates,
 because the SRAM power comes from their typical Liberty and the
 macro budgets.
@@ -143,7 +144,7 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``clean_signoff``
+from each clock pin to the registers' clock pins, in run ``clock_split``
 with extracted parasitics, is:
 
 .. list-table::
@@ -207,7 +208,7 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 94% (47.9 ps slack)
+     - 94% (48.5 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
@@ -224,7 +225,7 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
 
 The share used is the inside budget less the worst setup slack of the group
 at SS, over the inside budget, from the hand-off reports of run
-``clean_signoff``. It includes the port register's offset from the mean and
+``clock_split``. It includes the port register's offset from the mean and
 its setup time. The worst input of each core group does not end at a port
 register: ``drfm1_ready`` reaches the DRFM request register of a queue
 through logic, ``core_rst_n`` a statistics counter in the register file,
@@ -257,10 +258,9 @@ delay of 0 from the mean, and every group holds with margin in that run:
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` meets
-setup at SS with 7.6 ps and hold at FF with 9.7 ps in the sign-off of that
-run, and no pin exceeds the slew or capacitance limit. The clock slew limit
-of 60 ps at TT is exceeded, however, on 10 of the 15,052 register clock pins
-(70.4 ps at worst), so that sign-off fails its clock check.
+setup at SS with 7.9 ps and hold at FF with 9.6 ps in the sign-off of that
+run, no pin exceeds the slew or capacitance limit, and the register clock
+pins stay within 44.6 ps at TT, under the kit's 60 ps.
 
 In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
 them, has the tester's budget of 5 ns outside.
@@ -291,7 +291,7 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 15,052 flops (run ``clean_signoff``).
+The block has 32 scan chains over its 15,052 flops (run ``clock_split``).
 Chains 0 to 30 are clocked by ``core_clk`` and hold 482 or 483 flops each,
 and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 483
 shift cycles and one capture cycle, 484 cycles or 4.84 us at the 10 ns shift
@@ -305,15 +305,15 @@ clock once a cycle. The two clocks may have their edges apart within the
 cycle. In functional mode ``scan_en`` must be held low, and the functional
 constraints hold it low by case analysis.
 
-In the shift reports of run ``clean_signoff`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,975.4 ps of setup
+In the shift reports of run ``clock_split`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,976.0 ps of setup
 slack or more, and hold reads as in the functional mode.
 
 The shift constraints launch ``scan_en`` from a virtual tester clock whose
 latency is the mean register arrival of ``core_clk`` (319.4 ps at SS and
-194.5 ps at FF in run ``clean_signoff``, given as numbers in the hand-off
+194.5 ps at FF in run ``clock_split``, given as numbers in the hand-off
 file). Its paths into both domains are then timed at the shift period: in
-the sign-off of run ``clean_signoff`` they meet setup at SS with 3.62 ns
+the sign-off of run ``clock_split`` they meet setup at SS with 3.62 ns
 (``core_clk`` flops) and 4.07 ns (the ``reg_clk`` chain). Timed against
 ``core_clk`` alone, on the database of run ``clock_guides``, the enable's
 paths into the ``reg_clk`` chain had been crossings and missed the 1.25 ns
@@ -336,12 +336,12 @@ The block applies three rules, which are tightenings of the kit:
 
 ``make rule-targets`` checks the three targets on the routed database: no
 trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``clean_signoff`` the reserved tracks and
+shape on a reserved track. In run ``clock_split`` the reserved tracks and
 the padding met their targets and the trunk did not (2.80 um on M4 and M5
 in 3 of its 7 nets, in short M5 jogs between M6 runs and where the trunk
 leaves a driver's output or approaches a tap's input).
 
-The reserved tracks, in the block's coordinates from run ``clean_signoff``:
+The reserved tracks, in the block's coordinates from run ``clock_split``:
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,6 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-21,9cc5013,clean_signoff,eco,,,,10.0,0,10.0,,0,"117 setup endpoints (62 resized), 163 hold endpoints (157 hold buffers); 501 nets routed again, 923, 13, 5, 0 markers; 43 min with extraction"
 2026-12-21,9cc5013,clean_signoff,final,81860,,,7.6,0,9.7,,0,"flow's final report; 2,917 hold buffers; grid connected; GDS 2 h 42 min after the checkout"
 2026-12-21,9cc5013,clean_signoff,sign-off,,,,7.6,0,9.1,,,"SIGNOFF FAIL: clock slew 70.4 ps at TT on 10 registers (limit 60); open bench, mutants, gatesim; IR drop 2.28% VDD, 2.03% VSS; release bars fail on the same four"
+2026-12-21,21c54d7,clock_split,eco,,,,10.0,0,10.0,,0,"routed database of clean_signoff; register clock slew 73.6 ps at SS, 1 leaf driver split; 117 setup and 165 hold endpoints (159 hold buffers); 508 nets routed again, 1,012 to 0 markers; 46 min with extraction"
+2026-12-21,21c54d7,clock_split,final,81863,,,7.9,0,9.6,,0,"flow's final report; 2,919 hold buffers; grid connected"
+2026-12-21,21c54d7,clock_split,sign-off,,,,7.9,0,9.6,,,"SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; register clock slew 44.6 ps at TT; own checks 7 passed, rule-targets failed on 2.80 um of trunk wire"
