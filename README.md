@@ -14,43 +14,44 @@ The design is not signed off. Run `clean_signoff` is `make signoff` from a
 clean checkout of 9cc5013 with an empty build cache (RTL of e555d0e,
 constraints of b2fd156, flow of 2db7b53, record `runs/clean_signoff.rst`):
 GDS in 2 h 42 min on 12 threads, then the views, the full `signoff run` and
-the project's own checks. It ends in SIGNOFF FAIL on one new item, clock
-slew at TT on the 10 registers of one wire-bound leaf net (70.4 ps against
-60 ps), with setup and hold met in both modes and bench, mutants and
-gate-level simulation open on the engine-miss deadlock of the frozen RTL.
-The trunk wire on M4 and M5 is down to 2.80 um. The ECO round on main
-(21c54d7) splits such a leaf driver, and its build (run `clock_split`) has
-not finished, so the flow on main is one step past the database that the
-figures below come from. Release 1.0 has not been made: the release bars
-fail on the same four items.
+the project's own checks. It failed sign-off on clock slew at TT on the 10
+registers of one wire-bound leaf net (70.4 ps against 60 ps). The ECO round
+of 21c54d7 splits such a leaf driver, and run `clock_split` (record
+`runs/clock_split.rst`) reran `make signoff` at 21c54d7 from that routed
+database: SIGNOFF OPEN with 25 checks passed, setup and hold met in both
+modes, and only bench, mutants and gate-level simulation open on the
+engine-miss deadlock of the frozen RTL. The project's own checks pass but
+for 2.80 um of trunk wire on M4 and M5. The flow on main is that of
+21c54d7, and the figures below come from these two runs. Release 1.0 has
+not been made, since the release bars fail on the open items.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `clock_trunk` and `clock_guides`, 121e689; outline unchanged in `clean_signoff` (`make floorplan-check` passes) |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +7.6 ps, hold +9.1 ps (sign-off); `scan_en` timed in shift mode from the tester clock | `clean_signoff`, 9cc5013 |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | data slew and capacitance pass; clock slew 70.4 ps at TT on 10 registers (miss) | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 67 min on 12 threads, peak 32.1 GB; ECO round 43 min with extraction; 693,227 um | same |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +7.9 ps, hold +9.6 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.62 ns | `clock_split`, 21c54d7 |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 44.6 ps at TT (70.4 ps on 10 registers in `clean_signoff` before the leaf split) | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 67 min on 12 threads, peak 32.1 GB (`clean_signoff`); ECO round 0 markers, 46 min with extraction; 693,263 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
 | IR drop | 3% of the supply from the M9 pins | 2.28% on VDD, 2.03% on VSS (1.78% and 1.12% before the rail stacks under the trunk were removed) | same |
 | Power | reported | 50.9 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
 | Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized, 75,584 placed, 81,860 routed without fill and taps (2,917 hold buffers; 12,738 in the first build) | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized, 75,584 placed (`clean_signoff`), 81,863 routed without fill and taps (2,919 hold buffers; 12,738 in the first build) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `clean_signoff`, 9cc5013 |
+| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `clock_split`, 21c54d7 |
 | Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
 | Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
 | Intake bound | no activate lost, no crossing dropped | miss: the engine-miss run deadlocks, and the hold model overflows the intake FIFO | bench and `make model-hold`, 056c97b |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `clean_signoff`, 9cc5013 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `clock_split`, 21c54d7 |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
 | Protocol models | no error, under 5 minutes each | `hold` fails (intake FIFO overflow); the others pass | `make model`, 056c97b |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 96.5 ps at SS, 67.8 ps at FF; insertion 272.5 to 369.0 ps at SS; scheduler port registers -2.5 to +19.9 ps from the mean; SRAMs 35 to 61 ps ahead of their input registers (`make clock-skew`) | `clean_signoff`, 9cc5013 |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 96.5 ps at SS, 67.8 ps at FF; insertion 272.5 to 369.0 ps at SS; scheduler port registers -2.5 to +19.9 ps from the mean; SRAMs 35 to 61 ps ahead of their input registers (`make clock-skew`) | `clock_split`, 21c54d7 |
 | Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 2.80 um on M4 and M5 in 3 of 7 trunk nets (miss after five attempts; 10.2 um in `clock_guides`, 231.7 um in `clock_trunk`); unpadded 0 of 26,952; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | 23 checks pass (`make views-check`); report excerpts in `runs/handoff_reports.rst` (run `clock_guides`) | `clean_signoff`, 9cc5013 |
+| Hand-off views | built and checked against the database | 23 checks pass (`make views-check`); report excerpts in `runs/handoff_reports.rst` | `clock_split`, 21c54d7 |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
@@ -81,10 +82,6 @@ Open:
   scheduler duty that the interface does not state, and grows the design to
   108,605 synthesized cells, outside the outline goal. Neither is in the
   repository.
-- Clock slew at TT (70.4 ps against 60 ps) on the 10 registers of one leaf
-  net behind a clock gate, 83.4 um of wire for 12 sinks. Larger drivers do
-  not cure it, so the ECO round now splits such a driver (21c54d7); its
-  build has not finished.
 - Trunk wire on M4 and M5 (2.80 um in 3 of 7 trunk nets, fifth attempt):
   M5 jogs where an M6 run changes track, the rise from one trunk driver's
   output to M6, and two approaches to tap inputs that start just beyond
@@ -96,8 +93,8 @@ Open:
   minutes and then crashes writing access points back, so the default ECO
   routes with every net free.
 - Release 1.0: not made. `signoff run --release` on the database of
-  `clean_signoff` fails on bench, mutants, gate-level simulation and clock
-  slew.
+  `clean_signoff` failed on bench, mutants, gate-level simulation and clock
+  slew; the first three stay open in `clock_split`.
 
 Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
@@ -106,7 +103,7 @@ port sequence shows them. The clock gates lead their registers by 82 to
 behind the gate taps reach 98 ps at TT (a timing session on the database of `clean_signoff` with sign-off's parasitics); sign-off judges
 register clock pins only, and these were left as they are. CI (`make ci`) on a clean
 clone with an empty HOME passed 9 steps, 0 failed, in 19 min 47 s at e8adfe4;
-later commits change only the README.
+later commits change only documents and run records.
 
 ## Layout of the repository
 
