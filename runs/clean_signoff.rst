@@ -12,9 +12,9 @@ typical-only views and are estimates.
 Build
 -----
 
-The database is not bit for bit that of run ``clock_guides``: synthesis gave
-73,026 cells (73,018 there) and placement 75,584 (75,464). The cause was not
-looked for. Every stage met its own bar.
+The flow's synthesis report counts 73,026 cells. Sign-off's own synthesis
+counts 73,018, as it did in the sign-off of run ``clock_guides``. The two
+builds were not compared cell for cell. Every stage met its own bar.
 
 .. list-table::
    :header-rows: 1

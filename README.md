@@ -37,7 +37,7 @@ not been made, since the release bars fail on the open items.
 | IR drop | 3% of the supply from the M9 pins | 2.28% on VDD, 2.03% on VSS (1.78% and 1.12% before the rail stacks under the trunk were removed) | same |
 | Power | reported | 50.9 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
 | Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized, 75,584 placed (`clean_signoff`), 81,863 routed without fill and taps (2,919 hold buffers; 12,738 in the first build) | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 75,584 placed (`clean_signoff`), 81,863 routed without fill and taps (2,919 hold buffers; 12,738 in the first build) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
 | SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `clock_split`, 21c54d7 |
 | Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
