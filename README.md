@@ -102,8 +102,8 @@ port sequence shows them. The clock gates lead their registers by 82 to
 136 ps at SS, which the gate-enable paths pay for. Clock-gate clock inputs
 behind the gate taps reach 98 ps at TT (a timing session on the database of `clean_signoff` with sign-off's parasitics); sign-off judges
 register clock pins only, and these were left as they are. CI (`make ci`) on a clean
-clone with an empty HOME passed 9 steps, 0 failed, in 19 min 47 s at e8adfe4;
-later commits change only documents and run records.
+clone with an empty HOME passed 9 steps, 0 failed, in 15 min 45 s at 965f89f;
+later commits change only the README.
 
 ## Layout of the repository
 
