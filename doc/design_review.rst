@@ -184,8 +184,10 @@ as it then stood, before any fix.
        FIFO place, so the DR-11 fix deadlocks (bench from cycle 18,321 with
        fills of 60 to 80 cycles; the hold model overflows the intake FIFO).
      - high
-     - Open. Three rule changes in the model deadlock or overflow, so the
-       bound needs an architecture change. Two forms that count the counter
+     - Open. Three rule changes in the model deadlock or overflow, and a
+       count of records shows that no rule on the cache path closes the
+       cycle while engine activates keep missing (model document, Open
+       findings), so the bound needs an architecture change. Two forms that count the counter
        region's rows in a store off the cache path were built on a branch
        and reviewed afresh. The first covered 1/64 of the counter region.
        The second shares one count among the same row of all 32 banks and

@@ -677,8 +677,19 @@ The intake probe saw no overflow in any run of the bench.
 
 Every path through the exempt updates of a crowded bank is a cycle of bounded
 places (the FIFO, the input buffer, the hazard entries and the writeback
-buffer), and an engine activate that misses adds up to two records to it for
-each one it removes. No rule tried here closes that cycle. Closing it appears
-to need engine activates that never allocate in a crowded bank, which the
-interface cannot promise today, because the engine cannot tell them from other
-activates.
+buffer), and a count of records shows that no order or size of the rules on
+the cache path closes it. Take normal activates as stopped and every engine
+activate as missing on a line without an entry, which the interface allows
+because it does not place the counter region. The update of such a record
+removes it and allocates an entry. The entry's fill brings one engine
+activate, and its install brings a second for a dirty victim before the
+entry is freed, so each miss adds up to one record to the places in use
+(each entry counted for the records it still owes). The places are finite.
+Either a record is lost, or a rule stops fills, writebacks or updates, and in
+this case each such rule also stops the records' only way out: the updates
+of the crowded bank need the entries and the writeback room that the stopped
+fills and writebacks hold. Closing the cycle needs a bound on how long
+engine activates can keep missing, or a path for them that allocates no
+entry. Both need the engine to tell the counter region's rows from other
+rows, which the interface cannot promise today, because the engine cannot
+tell engine activates from other activates.
