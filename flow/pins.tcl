@@ -36,12 +36,12 @@ proc place_group {names edge fixed first last depth} {
   }
 }
 
+# Names are sorted, not the port handles, whose text follows their memory
+# address, so that bus bits keep their index order from one build to the next.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_full_name $port]
-    }
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
   }
   return $names
 }

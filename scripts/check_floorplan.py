@@ -324,6 +324,30 @@ def main():
             problems.append(f"no ports of {group}")
     judge("pin sides", problems)
 
+    # bus order
+    # The bits of every bus follow their index along the edge, up a vertical
+    # edge and rightwards along a horizontal one.
+    buses = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", bterm.getName())
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if match is None or not boxes:
+            continue
+        box = boxes[0]
+        vertical_edge = box.getTechLayer().getName() == "M4"
+        position = (box.yMin() + box.yMax()) // 2 if vertical_edge else (box.xMin() + box.xMax()) // 2
+        buses.setdefault(match.group(1), []).append((int(match.group(2)), position))
+    problems = []
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        for (index, position), (next_index, next_position) in zip(bits, bits[1:]):
+            if next_position <= position:
+                problems.append(f"{bus}[{next_index}] at {next_position / dbu:.3f} um is not beyond "
+                                f"{bus}[{index}] at {position / dbu:.3f} um")
+    if not buses:
+        problems.append("no bus ports")
+    judge("bus order", problems)
+
     # macros
     problems = []
     banks = {}
