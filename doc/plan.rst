@@ -574,13 +574,14 @@ wide at a 5.4 um pitch, midway between rails) and M9 (vertical, 1.6 um wide),
 and the supply pins are the M9 straps. Via stacks from M2 and from the SRAMs'
 M4 stripes to M9 are one cut wide and lie under the M9 straps, which are
 centred between two reserved M7 tracks, so that no M7 shape of a stack
-touches a reserved track. No strap lies on M3 to M7. A stack's pads take an
-M6 track every 0.54 um down the strap's column, so after global routing the
-rail stacks that lie in an M6 guide of a trunk net, or within two rails of
-one, are removed (``flow/trunk_crossings.tcl``), and the trunk crosses the
-column on M6. The SRAM columns cut the rails, and a segment between two
-columns may cross only one strap of its net, so every rail segment keeps at
-least two stacks, or all it has.
+touches a reserved track. No strap lies on M3 to M7. Every rail keeps its
+stack under every strap of its net. A stack's pads take an M6 track every
+0.54 um down the strap's column, so a horizontal trunk run can meet them
+where it crosses the column. Removing the rail stacks under the trunk's M6
+guides (runs ``trunk_crossings`` to ``clean_signoff``) cut the trunk wire
+on M4 and M5 from 10.2 um to 2.8 um, but left the rails along a long
+guide fed from one side only, and in run ``release_build`` the static drop
+reached 4.23% on VDD beside bank 1's tag macro, so the grid is kept whole.
 
 Manufacturability rules. ``flow/rules.tcl`` applies them as tightenings of
 the kit. Scan flops and cells with four or more inputs get one site of
