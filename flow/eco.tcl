@@ -280,6 +280,25 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   }
   utl::info FLW 949 "Holding the wiring of [llength $held] unchanged nets."
 
+  # free wiring
+  # Starting from the routed wiring, the router's first repair pass stopped
+  # in run release_rebuild on a pin of a net that the round had not touched
+  # (DRT-1231, no access point), in a session of its own too. Without held
+  # wiring every signal net is therefore routed again from its guides, as in
+  # the detailed route stage.
+  if {!$::env(ECO_HOLD)} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    utl::info FLW 1010 "Cleared the wiring of $cleared further nets, to be routed from their guides."
+  }
+
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
