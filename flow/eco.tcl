@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -8,17 +8,17 @@ set block [ord::get_db_block]
 # has one rule set, which each corner reads.
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
   }
 }
 read_parasitics
 
 # violations left by routing
-set log [open $::env(LOG_DIR)/$::env(ECO_MARKER_LOG)]
+set log [open $::env(LOG_DIR)/5_2_route.log]
 set markers [regexp -all -inline {Number of violations = (\d+)} [read $log]]
 close $log
 if {[llength $markers] == 0} {
-  utl::error FLW 946 "$::env(ECO_MARKER_LOG) gives no violation count."
+  utl::error FLW 946 "The detailed route log gives no violation count."
 }
 set markers [lindex $markers end]
 
@@ -283,11 +283,10 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   # free wiring
   # Starting from the routed wiring, the router's first repair pass stopped
   # in run release_rebuild on a pin of a net that the round had not touched
-  # (DRT-1231, no access point), in a session of its own too. In the first
-  # round every signal net is therefore routed again from its guides, as in
-  # the detailed route stage. That moved setup from +10.7 to -14.1 ps, so a
-  # second round repairs the new wiring and routes only its changed nets.
-  if {!$::env(ECO_HOLD) && $::env(ECO_CLEAR)} {
+  # (DRT-1231, no access point), in a session of its own too. Without held
+  # wiring every signal net is therefore routed again from its guides, as in
+  # the detailed route stage.
+  if {!$::env(ECO_HOLD)} {
     set cleared 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -319,9 +318,9 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
 }
 
 if {$changed} {
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  write_db $::env(RESULTS_DIR)/5_route.odb
 } else {
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
   puts "nothing to repair"
 }
 puts "eco done"

@@ -39,7 +39,6 @@ ECO_REPAIR ?= 1
 ECO_HOLD ?= 0
 ECO_SETUP_MARGIN ?= 10
 ECO_CLOCK_SLEW ?= 55
-ECO_SETTINGS = ECO_HOLD=$(ECO_HOLD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(ECO_HOLD)-$(ECO_SETUP_MARGIN)-$(ECO_CLOCK_SLEW)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
 KEY_gds := $(KEY_final)
@@ -105,24 +104,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 # unchanged nets are held as special wiring during the ECO's routing round,
 # so the router works only where the changed nets run; that round routed
 # clean and then crashed writing access points back, so the default routes
-# with every net free. The first round routes every net again from its
-# guides, and the second repairs that wiring and routes its changed nets on
-# it. Setup is repaired to ECO_SETUP_MARGIN ps, which covers what rerouting
-# and sign-off's extraction add, and a clock leaf driver whose registers
-# exceed ECO_CLOCK_SLEW ps at SS is split.
+# with every net free, starting with a full router pass. Setup is repaired to
+# ECO_SETUP_MARGIN ps, which covers what rerouting and sign-off's extraction add,
+# and a clock driver whose sinks exceed ECO_CLOCK_SLEW ps at SS is upsized.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
 ifeq ($(ECO_REPAIR),0)
 	cp $(FLOW_RESULTS)/5_3_fillcell.odb $@
 else
-	$(ORFS) ECO_INPUT=5_3_fillcell run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ECO_SETTINGS) ECO_INPUT=5_3_fillcell ECO_OUTPUT=5_4_eco ECO_CLEAR=1 \
-		ECO_MARKER_LOG=5_2_route.log run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_4_extract
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' ECO_HOLD=$(ECO_HOLD) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	grep -q '^eco done' $(FLOW_LOGS)/5_4_eco.log || { rm -f $@; exit 1; }
-	$(ORFS) ECO_INPUT=5_4_eco run RUN_SCRIPT=$(abspath flow/extract.tcl) RUN_LOG_NAME_STEM=5_5_extract
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(ECO_SETTINGS) ECO_INPUT=5_4_eco ECO_OUTPUT=5_route ECO_CLEAR=0 \
-		ECO_MARKER_LOG=5_4_eco.log run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco
-	grep -q '^eco done' $(FLOW_LOGS)/5_5_eco.log || { rm -f $@; exit 1; }
 endif
 	$(ORFS) do-5_route.sdc
 
