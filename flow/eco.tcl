@@ -222,9 +222,9 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   }
   utl::info FLW 1009 "Split $split clock leaf drivers whose registers were over $clock_slew_limit ps."
   repair_design
-  # The second build's round repaired setup to +1.1 ps on the router's
-  # extraction, and sign-off read -2.5 ps on the rerouted nets. Setup is
-  # therefore repaired to a margin that covers the new wiring.
+  # Setup is repaired to a margin that covers the new wiring. With every net
+  # routed again, run release_rebuild went from +10.7 ps after repair to
+  # -14.1 ps after routing, so the margin is 30 ps.
   if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
     repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
   }

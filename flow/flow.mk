@@ -37,7 +37,7 @@ KEY_grt := $(call digest,flow/route.tcl flow/clock_guides.tcl flow/timing.tcl)-$
 KEY_route := $(call settings,detailed route,final)-$(KEY_grt)
 ECO_REPAIR ?= 1
 ECO_HOLD ?= 0
-ECO_SETUP_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 30
 ECO_CLOCK_SLEW ?= 55
 KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(ECO_HOLD)-$(ECO_SETUP_MARGIN)-$(ECO_CLOCK_SLEW)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
@@ -104,7 +104,7 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 # unchanged nets are held as special wiring during the ECO's routing round,
 # so the router works only where the changed nets run; that round routed
 # clean and then crashed writing access points back, so the default routes
-# with every net free, starting with a full router pass. Setup is repaired to
+# with every net routed again from its guides. Setup is repaired to
 # ECO_SETUP_MARGIN ps, which covers what rerouting and sign-off's extraction add,
 # and a clock driver whose sinks exceed ECO_CLOCK_SLEW ps at SS is upsized.
 eco: $(FLOW_RESULTS)/5_route.odb
