@@ -56,3 +56,11 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-21,21c54d7,clock_split,eco,,,,10.0,0,10.0,,0,"routed database of clean_signoff; register clock slew 73.6 ps at SS, 1 leaf driver split; 117 setup and 165 hold endpoints (159 hold buffers); 508 nets routed again, 1,012 to 0 markers; 46 min with extraction"
 2026-12-21,21c54d7,clock_split,final,81863,,,7.9,0,9.6,,0,"flow's final report; 2,919 hold buffers; grid connected"
 2026-12-21,21c54d7,clock_split,sign-off,,,,7.9,0,9.6,,,"SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; register clock slew 44.6 ps at TT; own checks 7 passed, rule-targets failed on 2.80 um of trunk wire"
+2026-12-21,eb78940,release_build,global route,,,,-0.4,-0.4,10.0,0,,"clean checkout on a new machine; 852,762 um; 231 rail stacks removed under the trunk's M6 guides"
+2026-12-21,eb78940,release_build,final,81841,,,9.6,0,9.5,,0,"flow's final report; 2,928 hold buffers; GDS 1 h 02 min after the checkout; bus bits out of order on every edge (pin order followed port handles)"
+2026-12-21,eb78940,release_build,sign-off,,,,9.6,0,9.5,,,"SIGNOFF FAIL on ir: 4.23% VDD, 3.06% VSS beside bank 1's tag macro; open bench, mutants, gatesim; release bars fail on the same four; own checks 6 passed, rule-targets failed on 3.52 um of trunk wire"
+2026-12-22,0e03d94,release_rebuild,global route,,,,1.3,0,10.0,0,,"clean checkout; pin names sorted, every rail stack kept; 858,915 um"
+2026-12-22,0e03d94,release_rebuild,eco,,,,,,,,,"router stopped in its first repair pass: DRT-1231 on an untouched pin"
+2026-12-22,e86d8b6,release_rebuild,final,,,,-14.1,-45.6,4.3,,0,"ECO routed every net again from its guides; setup +10.7 ps after repair, -14.1 ps after routing"
+2026-12-22,65f9327,release_rebuild,final,81758,,,12.7,0,5.6,,0,"ECO setup margin 30 ps, +30.6 ps after repair; 2,735 hold buffers; grid connected"
+2026-12-22,65f9327,release_rebuild,sign-off,,,,12.7,0,5.6,,,"release 1.0: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 7 passed, rule-targets failed on 6.98 um of trunk wire"
