@@ -9,11 +9,10 @@ Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
 Every figure below names the run that gave it. Positions, timing and power
-come from run ``clock_split``, which carries the database of run
-``clean_signoff`` (a clean build of 9cc5013: RTL of e555d0e, constraints of
-b2fd156, flow of 2db7b53) through the ECO round of 21c54d7 to GDS. Its final
-database has the outline below, with the hand-off views written from that
-database by the same flow. The SRAM macros have typical views only, so any figure that
+come from run ``release_rebuild``, release 1.0 (a clean build of 0e03d94:
+RTL of e555d0e, constraints of b2fd156, with the ECO round and what follows
+it rerun at 65f9327). Its final database has the outline below, with the
+hand-off views written from that database by the same flow. The SRAM macros have typical views only, so any figure that
 includes their arcs or their power is an estimate.
 
 Outline
@@ -58,7 +57,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``clock_split``, as its LEF gives them:
+ones. Positions are pin centres in run ``release_rebuild``, as its LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -104,14 +103,33 @@ ones. Positions are pin centres in run ``clock_split``, as its LEF gives them:
      - M4
      - y = 2.36 to 48.25
 
-Each group is spread evenly over its span. The order of the pins within a
-group is the placer's and is given by the LEF.
+Each group is spread evenly over its span, from the start of the span
+(bottom of a vertical edge, left of a horizontal one) in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Order
+   * - Subchannel 0
+     - ``act0_valid``, ``act0_addr[0]`` to ``[23]``, ``act0_hold``, ``drfm0_valid``, ``drfm0_ready``, ``drfm0_req[0]`` to ``[24]``
+   * - Subchannel 1
+     - the same with ``act1_`` and ``drfm1_``
+   * - Fill and writeback
+     - ``fill_req_valid``, ``fill_req_ready``, ``fill_req_addr``, ``fill_rsp_valid``, ``fill_rsp_ready``, ``fill_rsp_addr``, ``fill_rsp_data``, ``wb_valid``, ``wb_ready``, ``wb_addr``, ``wb_data``, each bus from bit 0
+   * - Scan
+     - ``scan_en``, ``scan_in[0]`` to ``[31]``, ``scan_out[0]`` to ``[31]``
+   * - Register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, each bus from bit 0
+
+Builds before run ``release_rebuild`` placed the bits of each group in an
+order that changed from build to build.
 
 Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``clock_split`` there are 19 VDD straps at
+the height of its arm. In run ``release_rebuild`` there are 19 VDD straps at
 x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
 (k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
 about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
@@ -122,8 +140,8 @@ M1 and M2.
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
 SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
-``clock_split`` read 2.28% on VDD and 2.03% on VSS, which is 76% and 68% of
-the limit, and put the block's power at 50.9 mW. Both are estimates,
+``release_rebuild`` read 1.78% on VDD and 1.12% on VSS, which is 59% and
+37% of the limit, and put the block's power at 51.0 mW. Both are estimates,
 because the SRAM power comes from their typical Liberty and the
 macro budgets.
 
@@ -144,7 +162,7 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``clock_split``
+from each clock pin to the registers' clock pins, in run ``release_rebuild``
 with extracted parasitics, is:
 
 .. list-table::
@@ -157,23 +175,23 @@ with extracted parasitics, is:
      - Registers
    * - ``core_clk``
      - SS
-     - 319.4
-     - 272.5 to 369.0
+     - 323.8
+     - 269.1 to 378.6
      - 14,969
    * - ``core_clk``
      - FF
-     - 194.5
-     - 161.1 to 228.9
+     - 198.0
+     - 160.3 to 232.1
      - 14,969
    * - ``reg_clk``
      - SS
      - 67.0
-     - 66.4 to 68.0
+     - 65.8 to 68.5
      - 83
    * - ``reg_clk``
      - FF
      - 39.8
-     - 39.2 to 40.8
+     - 38.8 to 41.3
      - 83
 
 The processor balances its clock to the block's port registers against the
@@ -202,35 +220,35 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 86% (104.5 ps slack)
-     - 42% (449.1 ps slack)
+     - 85% (112.3 ps slack)
+     - 44% (431.7 ps slack)
    * - ``core_rst_n``
      - ``core_clk``
      - 440
      - 772.5
-     - 94% (48.5 ps slack)
+     - 93% (56.2 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
      - 625
      - 587.5
-     - 69% (182.1 ps slack)
-     - 39% (360.2 ps slack)
+     - 69% (179.6 ps slack)
+     - 41% (347.8 ps slack)
    * - ``reg*`` (without ``reg_rst_n``)
      - ``reg_clk``
      - 5,000
      - 4,700
-     - 6% (4,404.5 ps slack)
-     - 4% (4,530.7 ps slack)
+     - 6% (4,402.2 ps slack)
+     - 3% (4,537.7 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
 at SS, over the inside budget, from the hand-off reports of run
-``clock_split``. It includes the port register's offset from the mean and
-its setup time. The worst input of each core group does not end at a port
-register: ``drfm1_ready`` reaches the DRFM request register of a queue
-through logic, ``core_rst_n`` a statistics counter in the register file,
-and ``fill_rsp_valid`` the fill port's count of
-outstanding fills.
+``release_rebuild``. It includes the port register's offset from the mean
+and its setup time. The worst input of each core group does not end at a
+port register: the scheduler group's reaches the DRFM request register of
+a queue through logic, ``core_rst_n`` the write pointer of a bank's input
+buffer, and the fill group's the fill port's count of outstanding
+fills.
 Hold is checked at FF with a minimum outside
 delay of 0 from the mean, and every group holds with margin in that run:
 
@@ -241,26 +259,26 @@ delay of 0 from the mean, and every group holds with margin in that run:
      - Hold slack at FF, inputs (ps)
      - Hold slack at FF, outputs (ps)
    * - ``act*``, ``drfm*``
-     - 28.3
-     - 33.5
+     - 24.7
+     - 29.3
    * - ``core_rst_n``, ``reg_rst_n``
-     - 19.0
+     - 20.2
      -
    * - ``fill*``, ``wb*``
-     - 25.7
-     - 30.0
+     - 25.3
+     - 31.3
    * - ``reg*``
-     - 13.9
-     - 43.1
+     - 12.3
+     - 41.7
    * - ``scan*``
-     - 14.0
-     - 15.9
+     - 22.8
+     - 18.4
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` meets
-setup at SS with 7.9 ps and hold at FF with 9.6 ps in the sign-off of that
+setup at SS with 12.7 ps and hold at FF with 5.6 ps in the sign-off of that
 run, no pin exceeds the slew or capacitance limit, and the register clock
-pins stay within 44.6 ps at TT, under the kit's 60 ps.
+pins stay within 48.4 ps at TT, under the kit's 60 ps.
 
 In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
 them, has the tester's budget of 5 ns outside.
@@ -291,7 +309,7 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 15,052 flops (run ``clock_split``).
+The block has 32 scan chains over its 15,052 flops (run ``release_rebuild``).
 Chains 0 to 30 are clocked by ``core_clk`` and hold 482 or 483 flops each,
 and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 483
 shift cycles and one capture cycle, 484 cycles or 4.84 us at the 10 ns shift
@@ -305,16 +323,17 @@ clock once a cycle. The two clocks may have their edges apart within the
 cycle. In functional mode ``scan_en`` must be held low, and the functional
 constraints hold it low by case analysis.
 
-In the shift reports of run ``clock_split`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,976.0 ps of setup
+In the shift reports of run ``release_rebuild`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,983.7 ps of setup
 slack or more, and hold reads as in the functional mode.
 
 The shift constraints launch ``scan_en`` from a virtual tester clock whose
-latency is the mean register arrival of ``core_clk`` (319.4 ps at SS and
-194.5 ps at FF in run ``clock_split``, given as numbers in the hand-off
+latency is the mean register arrival of ``core_clk`` (323.8 ps at SS and
+198.0 ps at FF in run ``release_rebuild``, given as numbers in the hand-off
 file). Its paths into both domains are then timed at the shift period: in
-the sign-off of run ``clock_split`` they meet setup at SS with 3.62 ns
-(``core_clk`` flops) and 4.07 ns (the ``reg_clk`` chain). Timed against
+the hand-off shift report of run ``release_rebuild`` the worst meets setup
+at SS with 3.58 ns (into a ``core_clk`` flop), and in the sign-off of run
+``clock_split`` the ``reg_clk`` chain met it with 4.07 ns. Timed against
 ``core_clk`` alone, on the database of run ``clock_guides``, the enable's
 paths into the ``reg_clk`` chain had been crossings and missed the 1.25 ns
 bound by 4.74 ns.
@@ -336,12 +355,12 @@ The block applies three rules, which are tightenings of the kit:
 
 ``make rule-targets`` checks the three targets on the routed database: no
 trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``clock_split`` the reserved tracks and
-the padding met their targets and the trunk did not (2.80 um on M4 and M5
-in 3 of its 7 nets, in short M5 jogs between M6 runs and where the trunk
-leaves a driver's output or approaches a tap's input).
+shape on a reserved track. In run ``release_rebuild`` the reserved tracks
+and the padding met their targets and the trunk did not (6.98 um on M4 and
+M5 in 4 of its 7 nets, mostly where an M6 run dips across the rail stacks
+of an M9 strap column).
 
-The reserved tracks, in the block's coordinates from run ``clock_split``:
+The reserved tracks, in the block's coordinates from run ``release_rebuild``:
 
 .. list-table::
    :header-rows: 1

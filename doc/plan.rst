@@ -542,8 +542,9 @@ subchannel 1's 53 on its horizontal inner edge, with ``core_clk`` and
 bottom edge, left of the bottom-right arm, and the 85 register-port pins and
 65 scan pins on the left edge below the top-left arm's macros. Each group is
 spread evenly over its span, on M4 tracks along vertical edges and M5 tracks
-along horizontal ones (spans measured on the final database of run
-``clock_trunk``):
+along horizontal ones, in the order of its port list with every bus from bit
+0 upward, up a vertical edge and rightwards along a horizontal one (spans
+measured on the final database of run ``clock_trunk``):
 
 .. list-table::
    :header-rows: 1
