@@ -10,50 +10,67 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. Run `clean_signoff` is `make signoff` from a
-clean checkout of 9cc5013 with an empty build cache (RTL of e555d0e,
-constraints of b2fd156, flow of 2db7b53, record `runs/clean_signoff.rst`):
-GDS in 2 h 42 min on 12 threads, then the views, the full `signoff run` and
-the project's own checks. It failed sign-off on clock slew at TT on the 10
-registers of one wire-bound leaf net (70.4 ps against 60 ps). The ECO round
-of 21c54d7 splits such a leaf driver, and run `clock_split` (record
-`runs/clock_split.rst`) reran `make signoff` at 21c54d7 from that routed
-database: SIGNOFF OPEN with 25 checks passed, setup and hold met in both
-modes, and only bench, mutants and gate-level simulation open on the
-engine-miss deadlock of the frozen RTL. The project's own checks pass but
-for 2.80 um of trunk wire on M4 and M5. The flow on main is that of
-21c54d7, and the figures below come from these two runs. Release 1.0 has
-not been made, since the release bars fail on the open items.
+The design is not signed off. Release 1.0 is the database of run
+`release_rebuild` (record `runs/release_rebuild.rst`), `make signoff` from
+a clean checkout of 0e03d94 with an empty build cache, with the ECO stage
+and everything after it rerun at 65f9327 on the same routed database
+(RTL of e555d0e, constraints of b2fd156). It is made under the fallback of
+the statement of work: the best routed database that rebuilds from the
+repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25 checks passed and bench, mutants and gate-level simulation open on the engine-miss deadlock of the frozen RTL, and
+`signoff run --release` fails on those three, since the release bars allow nothing open. The figures below come from
+this run unless the table names another.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `clock_trunk` and `clock_guides`, 121e689; outline unchanged in `clean_signoff` (`make floorplan-check` passes) |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +7.9 ps, hold +9.6 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.62 ns | `clock_split`, 21c54d7 |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 44.6 ps at TT (70.4 ps on 10 registers in `clean_signoff` before the leaf split) | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 67 min on 12 threads, peak 32.1 GB (`clean_signoff`); ECO round 0 markers, 46 min with extraction; 693,263 um | same |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `release_rebuild`, 65f9327 (`make floorplan-check` passes, bus order included) |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +12.7 ps, hold +5.6 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.58 ns | same |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 48.4 ps at TT (3 leaf drivers split in the ECO round) | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after seven passes, 23 min on 12 threads, peak 31.7 GB; ECO round routed every net again, seven passes to 0 markers in 24 min, peak 34.1 GB; 695,889 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
-| IR drop | 3% of the supply from the M9 pins | 2.28% on VDD, 2.03% on VSS (1.78% and 1.12% before the rail stacks under the trunk were removed) | same |
-| Power | reported | 50.9 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
+| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.12% on VSS (4.23% on VDD in `release_build` with the rail stacks under the trunk removed) | same |
+| Power | reported | 51.0 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
 | Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 75,584 placed (`clean_signoff`), 81,863 routed without fill and taps (2,919 hold buffers; 12,738 in the first build) | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 75,607 placed, 81,758 routed without fill and taps (2,735 hold buffers; 12,738 in the first build) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `clock_split`, 21c54d7 |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
+| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `release_rebuild`, 65f9327 |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 482 or 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
 | Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
 | Intake bound | no activate lost, no crossing dropped | miss: the engine-miss run deadlocks, and the hold model overflows the intake FIFO | bench and `make model-hold`, 056c97b |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `clock_split`, 21c54d7 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `release_rebuild`, 65f9327 |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
 | Protocol models | no error, under 5 minutes each | `hold` fails (intake FIFO overflow); the others pass | `make model`, 056c97b |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 96.5 ps at SS, 67.8 ps at FF; insertion 272.5 to 369.0 ps at SS; scheduler port registers -2.5 to +19.9 ps from the mean; SRAMs 35 to 61 ps ahead of their input registers (`make clock-skew`) | `clock_split`, 21c54d7 |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 2.80 um on M4 and M5 in 3 of 7 trunk nets (miss after five attempts; 10.2 um in `clock_guides`, 231.7 um in `clock_trunk`); unpadded 0 of 26,952; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | 23 checks pass (`make views-check`); report excerpts in `runs/handoff_reports.rst` | `clock_split`, 21c54d7 |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 109.6 ps at SS, 71.8 ps at FF; insertion 269.1 to 378.6 ps at SS; scheduler port registers -6.6 to +23.2 ps from the mean; SRAMs 53 to 65 ps ahead of their input registers (`make clock-skew`) | `release_rebuild`, 65f9327 |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 6.98 um on M4 and M5 in 4 of 7 trunk nets (miss; best 2.80 um in `clock_split`, 10.2 um in `clock_guides`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
+| Hand-off views | built and checked against the database | every check passes (`make views-check`); report excerpts in `runs/handoff_reports.rst` | same |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
+
+## Hand-off views
+
+`make views` (or `make handoff`) writes every view of release 1.0 from the
+final database into `build/flow/views`, and `make views-check` checks each
+against the database and netlist it came from. Each file is also a make
+target of its own, for example `make build/flow/views/rhm_engine.lef`.
+None is committed. The integration notes (`doc/integration.rst`) say how
+the top level uses them.
+
+| View | File in `build/flow/views` |
+|---|---|
+| GDS, kit cells merged | `rhm_engine.gds` |
+| Netlist, without and with supply pins | `rhm_engine.v`, `rhm_engine_supply.v` |
+| SPEF at SS and FF | `rhm_engine_slow.spef`, `rhm_engine_fast.spef` |
+| Liberty at SS and FF | `rhm_engine_slow.lib`, `rhm_engine_fast.lib` |
+| LEF abstract, reserved M7 tracks open | `rhm_engine.lef` |
+| SDC for each mode | `rhm_engine.func.sdc`, `rhm_engine.shift.sdc` |
+| Extracted timing reports | `reports/func.summary`, `reports/shift.summary` and their path reports |
+
+The rule script is `flow/rules.tcl` with `flow/clock_guides.tcl`, and its
+check is `scripts/rule_targets.py` (`make rule-targets`).
 
 ## Closed and open
 
@@ -62,48 +79,53 @@ table, the RTL at its planned size, the self-checking testbench with its
 reference model and the intake probe, constraints for the `func` and `shift`
 modes with the scan enable timed in shift mode, the flow to GDS on the L
 outline sized for 52% with the power grid, the reserved M7 tracks, the cell
-padding, 32 balanced scan chains dealt out by clock leaf, the scripted clock
-trunk with its balance of register taps and SRAM clocks and its guides kept
-on M6 and M7, setup and hold in both modes at sign-off after the scripted
-ECO round, the hand-off views with their checks, and the project's own checks (floorplan and chains, scan
-shift, four-state reset, Vt mix, skew and insertion, the three rule targets
-and the views), each seen to fail on its bad cases.
+padding, pins in a fixed order on their edges, 32 balanced scan chains
+dealt out by clock leaf, the scripted clock trunk with its balance of
+register taps and SRAM clocks and its guides kept on M6 and M7, setup and hold in both modes at sign-off after the scripted ECO round, the static drop within its limit with the grid whole,
+the hand-off views with their checks, and the project's own checks
+(floorplan, pin order and chains, scan shift, four-state reset, Vt mix,
+skew and insertion, the three rule targets and the views), each seen to
+fail on its bad cases.
 
 Open:
 
 - The frozen RTL deadlocks when engine activates miss in a crowded bank
   (`hold-model`): the bench run, its gate-level runs and the mutant draw fail
-  on it. The intake FIFO bound needs an architecture change. Two candidates
-  that count the counter region's own rows in a store off the cache path
-  passed the models, the bench, coverage and mutants, and each failed its
-  fresh review: the first covered 1/64 of the counter region; the second
-  shares one count among the same row of all 32 banks and sends its
-  crossings as all-bank refreshes, which rests on 8 KB rows and on a
-  scheduler duty that the interface does not state, and grows the design to
-  108,605 synthesized cells, outside the outline goal. Neither is in the
-  repository.
-- Trunk wire on M4 and M5 (2.80 um in 3 of 7 trunk nets, fifth attempt):
-  M5 jogs where an M6 run changes track, the rise from one trunk driver's
-  output to M6, and two approaches to tap inputs that start just beyond
-  the check's 0.5 um pin reach. The dips across the M9 strap columns of the
-  earlier builds (10.2 um) are gone since the rail stacks under the trunk's
-  M6 guides are removed with two kept on every rail segment, which costs
-  0.5 points of IR drop on VDD and 0.9 on VSS.
-- The ECO round with unchanged wiring held routes its nets clean in 14
-  minutes and then crashes writing access points back, so the default ECO
-  routes with every net free.
-- Release 1.0: not made. `signoff run --release` on the database of
-  `clean_signoff` failed on bench, mutants, gate-level simulation and clock
-  slew; the first three stay open in `clock_split`.
+  on it, and so do the release bars. The intake FIFO bound needs an
+  architecture change in which the engine tells the counter region's own
+  rows from others (design review row DR-14). Two candidates that count
+  those rows in a store off the cache path passed the models, the bench,
+  coverage and mutants, and each failed its fresh review: the first
+  covered 1/64 of the counter region; the second shares one count among
+  the same row of all 32 banks and sends its crossings as all-bank
+  refreshes, which rests on 8 KB rows and on a scheduler duty that the
+  interface does not state, and grows the design to 108,605 synthesized
+  cells, outside the outline goal. Neither is in the repository.
+- Trunk wire on M1 to M5: 6.98 um in 4 of 7 trunk nets in `release_rebuild`, mostly dips to M5 where an M6 run crosses the rail stacks of an M9 strap column. The best figure is 2.80 um in run
+  `clock_split`, with the rail stacks under the trunk's M6 guides removed,
+  but that removal left rails fed from one side and put the static drop of
+  run `release_build` at 4.23%, over the limit, so every stack is kept and
+  the trunk dips across the M9 strap columns again. Five attempts have
+  missed the target.
+- The ECO round routes every net again from its guides: starting from the
+  routed wiring, the router stopped on a pin of an untouched net
+  (DRT-1231), and with unchanged wiring held it crashes writing access
+  points back. The full reroute moves setup by up to 25 ps, which the
+  ECO's 30 ps setup margin covers.
 
 Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
-port sequence shows them. The clock gates lead their registers by 82 to
-136 ps at SS, which the gate-enable paths pay for. Clock-gate clock inputs
-behind the gate taps reach 98 ps at TT (a timing session on the database of `clean_signoff` with sign-off's parasitics); sign-off judges
-register clock pins only, and these were left as they are. CI (`make ci`) on a clean
-clone with an empty HOME passed 9 steps, 0 failed, in 15 min 45 s at 965f89f;
-later commits change only the README.
+port sequence shows them. The clock gates lead their registers by 82 to 143 ps
+at SS, which the gate-enable paths pay for. Clock-gate clock inputs
+behind the gate taps reached 98 ps at TT in run `clean_signoff` (a timing
+session with sign-off's parasitics); sign-off judges register clock pins
+only, and these were left as they are. Builds before `release_rebuild`
+placed bus bits in an order that followed memory addresses, so their
+placement differed from build to build; two runs of `make gpl` on one
+netlist now give the same database at every step. CI (`make ci`) on a
+clean clone with an empty HOME passed 9 steps, 0 failed, in 10 min 30 s
+at 65f9327 (on three cores beside the ECO run); later commits change only
+documents and run records.
 
 ## Layout of the repository
 
@@ -133,7 +155,7 @@ folder.
 | `make bench` | `signoff run signoff/rhm_engine.toml --only lock,design,bench` |
 | `make model` | the protocol models under rumur (`model-hold` runs the hold models alone, `model-counterexamples` shows the earlier rules failing) |
 | `make bench-probe`, `make bench-probe-bad` | the bench with a probe bound into the intake FIFOs and input buffers, which fails on any overflow, and its bad case |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds unchanged wiring during the ECO's routing) |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds unchanged wiring during the ECO's routing instead of routing every net again) |
 | `make views` (`make handoff`), `make views-check`, `make views-check-bad` | the hand-off views into `build/flow/views`: GDS, netlist with and without supply pins, SPEF and Liberty at SS and FF, the LEF abstract with the reserved M7 tracks open, a stand-alone SDC for each mode and the extracted timing reports; each view checked against the database and netlist, and the spoiled copies that the checks must reject |
 | `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks, the view checks among them |
 | `make layout-picture` | a PNG of the final GDS's routing metals |
