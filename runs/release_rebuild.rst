@@ -186,5 +186,19 @@ registers, and the SRAMs 52.8 to 64.7 ps ahead of the mean of their input
 registers. The skew is 13 ps above that of run ``clock_split``; sign-off
 sets no target on it and judges the port registers, which passed.
 
+Release bars
+------------
+
+``signoff run signoff/rhm_engine.toml --release -j 12`` on the same
+database, after ``make signoff`` (20 min)::
+
+    SIGNOFF FAIL rhm_engine (not signed off): 26 passed; failed: bench, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the three items open on the
+engine-miss deadlock fail, and everything else passes. A second run of the
+bars with ``-j 3`` on the spare cores, started while the views were
+written, had failed bench and gate-level simulation the same way when it
+was stopped.
+
 This database is release 1.0 under the fallback of the statement of work:
 not signed off, with the engine-miss deadlock and the trunk wire open.

@@ -17,7 +17,8 @@ and everything after it rerun at 65f9327 on the same routed database
 (RTL of e555d0e, constraints of b2fd156). It is made under the fallback of
 the statement of work: the best routed database that rebuilds from the
 repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25 checks passed and bench, mutants and gate-level simulation open on the engine-miss deadlock of the frozen RTL, and
-`signoff run --release` fails on those three, since the release bars allow nothing open. The figures below come from
+`signoff run --release` fails on those three (26 passed; failed: bench,
+mutants, gatesim), since the release bars allow nothing open. The figures below come from
 this run unless the table names another.
 
 ## Targets and results
