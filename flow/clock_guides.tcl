@@ -73,4 +73,5 @@ foreach net [$block getNets] {
 utl::info FLW 943 [format "Moved %.1f um of clock guides in %d nets into the clock layers." \
   [expr {double($moved_length) / [$block getDbUnitsPerMicron]}] $moved_nets]
 
+source [file dirname [info script]]/trunk_keepouts.tcl
 source [file dirname [info script]]/timing.tcl

@@ -1,0 +1,111 @@
+# trunk keep-outs
+# Along the M6 and M7 guides of the trunk nets, M4 and M5 are closed to signal
+# routing, except within the pin-stub allowance of the trunk's own pins. The
+# supply stacks under the M9 straps put an M6 pad on every rail, and a trunk
+# track within 0.072 um of one cannot pass the strap's column. Given M5, the
+# router stepped under each such pad or jogged to the next track on M5 (6.98 um
+# of trunk wire on M4 and M5 in run release_rebuild). Without M4 and M5 it takes
+# a clean track or jogs on M7. The keep-outs ignore supply nets and are removed
+# again before the final database is written (flow/final.tcl).
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round(0.5 * $dbu)}]
+set margin [expr {round(0.1 * $dbu)}]
+set closed_layers {M4 M5}
+
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^core_clk(_root|_trunk_[0-9]+)?$} [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+if {[llength $trunk_nets] < 3} {
+  utl::error FLW 1011 "Found [llength $trunk_nets] trunk nets, expected the port net, the root and the trunks."
+}
+
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# The guide's span along its run, less the stretches within reach of a pin.
+proc open_spans {low high cuts} {
+  set spans {}
+  set from $low
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cut_low cut_high
+    if {$cut_high <= $from} continue
+    if {$cut_low >= $high} break
+    if {$cut_low > $from} {
+      lappend spans [list $from $cut_low]
+    }
+    set from $cut_high
+  }
+  if {$from < $high} {
+    lappend spans [list $from $high]
+  }
+  return $spans
+}
+
+set keepouts 0
+set area 0.0
+foreach net $trunk_nets {
+  set pins [pin_boxes $net]
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer ni {M6 M7}} continue
+    set box [$guide getBox]
+    set horizontal [expr {$layer eq "M6"}]
+    if {$horizontal} {
+      set across_low [expr {[$box yMin] - $margin}]
+      set across_high [expr {[$box yMax] + $margin}]
+      set low [$box xMin]
+      set high [$box xMax]
+    } else {
+      set across_low [expr {[$box xMin] - $margin}]
+      set across_high [expr {[$box xMax] + $margin}]
+      set low [$box yMin]
+      set high [$box yMax]
+    }
+    set cuts {}
+    foreach pin $pins {
+      lassign $pin x_min y_min x_max y_max
+      if {$horizontal} {
+        if {$y_max + $reach >= $across_low && $y_min - $reach <= $across_high} {
+          lappend cuts [list [expr {$x_min - $reach}] [expr {$x_max + $reach}]]
+        }
+      } elseif {$x_max + $reach >= $across_low && $x_min - $reach <= $across_high} {
+        lappend cuts [list [expr {$y_min - $reach}] [expr {$y_max + $reach}]]
+      }
+    }
+    foreach span [open_spans $low $high $cuts] {
+      lassign $span from to
+      if {$to - $from < $margin} continue
+      if {$horizontal} {
+        set rect [list $from $across_low $to $across_high]
+      } else {
+        set rect [list $across_low $from $across_high $to]
+      }
+      foreach closed $closed_layers {
+        set obstruction [odb::dbObstruction_create $block [$tech findLayer $closed] {*}$rect]
+        $obstruction setExceptPGNetsObstruction
+        incr keepouts
+      }
+      set area [expr {$area + double($to - $from) * ($across_high - $across_low) / $dbu / $dbu}]
+    }
+  }
+}
+utl::info FLW 1012 [format "Closed M4 and M5 along the guides of %d trunk nets: %d keep-outs, %.1f um2 a layer." \
+  [llength $trunk_nets] $keepouts $area]
