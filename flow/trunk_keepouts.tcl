@@ -59,6 +59,55 @@ proc open_spans {low high cuts} {
   return $spans
 }
 
+# The SRAM pins are on M4 at the macros' edges, and a keep-out over them
+# leaves the router no access (15 shorts with keep-outs beside bank 1's tag
+# macro and bank 3's data macro in run trunk_keepouts). Each macro pin keeps
+# 1 um of M4 and M5 beyond its ends and 0.2 um beside it.
+set macro_pins {}
+set pin_clearance [expr {round(1.0 * $dbu)}]
+set pin_side [expr {round(0.2 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    lappend macro_pins [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_side}] \
+      [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_side}]]
+  }
+}
+
+# A rectangle less the holes that overlap it, as up to four pieces a hole.
+proc subtract_holes {rect holes} {
+  set pieces [list $rect]
+  foreach hole $holes {
+    lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece x0 y0 x1 y1
+      if {$hole_x1 <= $x0 || $hole_x0 >= $x1 || $hole_y1 <= $y0 || $hole_y0 >= $y1} {
+        lappend remaining $piece
+        continue
+      }
+      if {$hole_x0 > $x0} {
+        lappend remaining [list $x0 $y0 $hole_x0 $y1]
+      }
+      if {$hole_x1 < $x1} {
+        lappend remaining [list $hole_x1 $y0 $x1 $y1]
+      }
+      set middle_x0 [expr {max($x0, $hole_x0)}]
+      set middle_x1 [expr {min($x1, $hole_x1)}]
+      if {$hole_y0 > $y0} {
+        lappend remaining [list $middle_x0 $y0 $middle_x1 $hole_y0]
+      }
+      if {$hole_y1 < $y1} {
+        lappend remaining [list $middle_x0 $hole_y1 $middle_x1 $y1]
+      }
+    }
+    set pieces $remaining
+  }
+  return $pieces
+}
+
 set keepouts 0
 set area 0.0
 foreach net $trunk_nets {
@@ -98,12 +147,16 @@ foreach net $trunk_nets {
       } else {
         set rect [list $across_low $from $across_high $to]
       }
-      foreach closed $closed_layers {
-        set obstruction [odb::dbObstruction_create $block [$tech findLayer $closed] {*}$rect]
-        $obstruction setExceptPGNetsObstruction
-        incr keepouts
+      foreach piece [subtract_holes $rect $macro_pins] {
+        lassign $piece x0 y0 x1 y1
+        if {$x1 - $x0 < $margin || $y1 - $y0 < $margin} continue
+        foreach closed $closed_layers {
+          set obstruction [odb::dbObstruction_create $block [$tech findLayer $closed] {*}$piece]
+          $obstruction setExceptPGNetsObstruction
+          incr keepouts
+        }
+        set area [expr {$area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
       }
-      set area [expr {$area + double($to - $from) * ($across_high - $across_low) / $dbu / $dbu}]
     }
   }
 }
