@@ -582,7 +582,8 @@ where it crosses the column. Removing the rail stacks under the trunk's M6
 guides (runs ``trunk_crossings`` to ``clean_signoff``) cut the trunk wire
 on M4 and M5 from 10.2 um to 2.8 um, but left the rails along a long
 guide fed from one side only, and in run ``release_build`` the static drop
-reached 4.23% on VDD beside bank 1's tag macro, so the grid is kept whole.
+reached 4.23% on VDD beside bank 1's tag macro, so the grid is kept whole
+and the trunk is kept off M4 and M5 by keep-outs instead (Clocking).
 
 Manufacturability rules. ``flow/rules.tcl`` applies them as tightenings of
 the kit. Scan flops and cells with four or more inputs get one site of
@@ -642,7 +643,17 @@ non-leaf clock nets on M4 and M5, although M7 was 8% used. After global
 routing ``flow/clock_guides.tcl`` therefore moves every guide of a non-leaf
 clock net that runs on M2 to M5 to the layer of its direction inside the
 range, and gives its end gcells the layers between, so the detailed router
-finds only M6 and M7 along those nets. The tree builder's nets below the taps, the
+finds only M6 and M7 along those nets. The supply stacks put an M6 pad on
+every rail of their strap's net, and a trunk track that passes within 0.072
+um of a pad (the M6 spacing to a wide shape) cannot cross the strap's column
+on M6. Given M4 and M5, the router stepped under such pads or jogged to the
+next track on M5. ``flow/trunk_keepouts.tcl`` therefore closes M4 and M5 to
+signal nets along the M6 and M7 guides of the ``core_clk`` trunk nets, 0.1
+um beyond each side, except within 0.5 um of the trunk's own pins and within
+1 um of an SRAM pin's ends (the pins are on M4), so that the router takes a
+clean track or jogs on M7. The keep-outs are added after global routing,
+stay through the ECO round and are removed before the final database is
+written. The tree builder's nets below the taps, the
 clock-gate inputs among them, are local distribution: the global router gives
 them M6 and M7 as well, but the detailed router may leave short runs on lower
 layers near their pins, and ``make rule-targets`` reports their figure without
