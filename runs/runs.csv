@@ -64,3 +64,9 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,e86d8b6,release_rebuild,final,,,,-14.1,-45.6,4.3,,0,"ECO routed every net again from its guides; setup +10.7 ps after repair, -14.1 ps after routing"
 2026-12-22,65f9327,release_rebuild,final,81758,,,12.7,0,5.6,,0,"ECO setup margin 30 ps, +30.6 ps after repair; 2,735 hold buffers; grid connected"
 2026-12-22,65f9327,release_rebuild,sign-off,,,,12.7,0,5.6,,,"release 1.0: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 7 passed, rule-targets failed on 6.98 um of trunk wire"
+2026-12-22,0762a80,trunk_keepouts,route (trunk nets only),,,,,,,,,"on release_rebuild's global-route database with every other net removed: trunk wire on M1 to M5 7.00 um without keep-outs, 7.15 um with keep-outs at strap columns only, 0.00 um along every trunk guide"
+2026-12-22,0762a80,trunk_keepouts,global route,,,,1.3,0,10.0,0,,"clean checkout; synthesis, placement and tree byte-identical to release_rebuild; 240 keep-outs on M4 and M5"
+2026-12-22,0762a80,trunk_keepouts,route,,,,,,,,15,"first pass 46,673 markers; 15 shorts left where keep-outs covered SRAM M4 pins; stopped before the ECO"
+2026-12-22,a414837,trunk_keepouts,route,,,,,,,,0,"keep-outs clear of SRAM pins, 248 pieces; eight passes to 0 markers, 31 min; 697,423 um"
+2026-12-22,a414837,trunk_keepouts,final,81783,,,12.0,0,7.4,,0,"ECO: routed setup -19.3 ps, +30.2 ps after repair; 162 hold buffers, 2,760 in all; keep-outs removed"
+2026-12-22,a414837,trunk_keepouts,sign-off,,,,12.0,0,7.0,,,"release 1.1: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 7 passed, rule-targets failed on 0.19 um of trunk wire"
