@@ -12,7 +12,12 @@ Every figure below names the run that gave it. Positions, timing and power
 come from run ``release_rebuild``, release 1.0 (a clean build of 0e03d94:
 RTL of e555d0e, constraints of b2fd156, with the ECO round and what follows
 it rerun at 65f9327). Its final database has the outline below, with the
-hand-off views written from that database by the same flow. The SRAM macros have typical views only, so any figure that
+hand-off views written from that database by the same flow. Release 1.1
+(run ``trunk_keepouts``, a414837) has the same synthesis, placement, pins,
+reserved tracks and clock tree, byte for byte. It differs in routing and
+in the ECO round's repairs, and its own figures are in the run records:
+setup +12.0 ps at SS, hold +7.0 ps at FF, static drop 1.78% on VDD and
+1.12% on VSS, and ``core_clk`` insertion 267.8 to 378.3 ps at SS. The SRAM macros have typical views only, so any figure that
 includes their arcs or their power is an estimate.
 
 Outline

@@ -190,3 +190,16 @@ registers -6.9 to +23.3 ps from the mean) and ``views-check`` passed, and
      - 2,919
      - 2,735
      - 2,760
+
+Release bars
+------------
+
+``signoff run signoff/rhm_engine.toml --release -j 12`` on the same
+database, after ``make signoff`` (20 min)::
+
+    SIGNOFF FAIL rhm_engine (not signed off): 26 passed; failed: bench, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+As for release 1.0, only the three items open on the engine-miss deadlock
+fail. This database is release 1.1 under the fallback of the statement of
+work: not signed off, with the engine-miss deadlock and 0.19 um of trunk
+wire open.
