@@ -12,7 +12,6 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {round(0.5 * $dbu)}]
 set margin [expr {round(0.1 * $dbu)}]
-set closed_layers {M4 M5}
 
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -62,7 +61,8 @@ proc open_spans {low high cuts} {
 # The SRAM pins are on M4 at the macros' edges, and a keep-out over them
 # leaves the router no access (15 shorts with keep-outs beside bank 1's tag
 # macro and bank 3's data macro in run trunk_keepouts). Each macro pin keeps
-# 1 um of M4 and M5 beyond its ends and 0.2 um beside it.
+# 1 um of M4 beyond its ends and 0.2 um beside it. M5 stays closed there:
+# with it open, core_clk_trunk_3 jogged on M5 beside bank 1's tag pins.
 set macro_pins {}
 set pin_clearance [expr {round(1.0 * $dbu)}]
 set pin_side [expr {round(0.2 * $dbu)}]
@@ -147,18 +147,19 @@ foreach net $trunk_nets {
       } else {
         set rect [list $across_low $from $across_high $to]
       }
+      set obstruction [odb::dbObstruction_create $block [$tech findLayer M5] {*}$rect]
+      $obstruction setExceptPGNetsObstruction
+      incr keepouts
       foreach piece [subtract_holes $rect $macro_pins] {
         lassign $piece x0 y0 x1 y1
         if {$x1 - $x0 < $margin || $y1 - $y0 < $margin} continue
-        foreach closed $closed_layers {
-          set obstruction [odb::dbObstruction_create $block [$tech findLayer $closed] {*}$piece]
-          $obstruction setExceptPGNetsObstruction
-          incr keepouts
-        }
+        set obstruction [odb::dbObstruction_create $block [$tech findLayer M4] {*}$piece]
+        $obstruction setExceptPGNetsObstruction
+        incr keepouts
         set area [expr {$area + double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
       }
     }
   }
 }
-utl::info FLW 1012 [format "Closed M4 and M5 along the guides of %d trunk nets: %d keep-outs, %.1f um2 a layer." \
+utl::info FLW 1012 [format "Closed M4 and M5 along the guides of %d trunk nets: %d keep-outs, %.1f um2 on M4." \
   [llength $trunk_nets] $keepouts $area]
