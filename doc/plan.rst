@@ -649,11 +649,11 @@ um of a pad (the M6 spacing to a wide shape) cannot cross the strap's column
 on M6. Given M4 and M5, the router stepped under such pads or jogged to the
 next track on M5. ``flow/trunk_keepouts.tcl`` therefore closes M4 and M5 to
 signal nets along the M6 and M7 guides of the ``core_clk`` trunk nets, 0.1
-um beyond each side, except within 0.5 um of the trunk's own pins and within
-1 um of an SRAM pin's ends (the pins are on M4), so that the router takes a
-clean track or jogs on M7. The keep-outs are added after global routing,
-stay through the ECO round and are removed before the final database is
-written. The tree builder's nets below the taps, the
+um beyond each side, except within 0.5 um of the trunk's own pins, and M4 is
+left open within 1 um of an SRAM pin's ends, where the pins are, so that the
+router takes a clean track or jogs on M7. The keep-outs are added after
+global routing, stay through the ECO round and are removed before the final
+database is written. The tree builder's nets below the taps, the
 clock-gate inputs among them, are local distribution: the global router gives
 them M6 and M7 as well, but the detailed router may leave short runs on lower
 layers near their pins, and ``make rule-targets`` reports their figure without

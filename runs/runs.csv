@@ -70,3 +70,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,a414837,trunk_keepouts,route,,,,,,,,0,"keep-outs clear of SRAM pins, 248 pieces; eight passes to 0 markers, 31 min; 697,423 um"
 2026-12-22,a414837,trunk_keepouts,final,81783,,,12.0,0,7.4,,0,"ECO: routed setup -19.3 ps, +30.2 ps after repair; 162 hold buffers, 2,760 in all; keep-outs removed"
 2026-12-22,a414837,trunk_keepouts,sign-off,,,,12.0,0,7.0,,,"release 1.1: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 7 passed, rule-targets failed on 0.19 um of trunk wire"
+2026-12-22,06cd70a,trunk_keepouts,route (copy),,,,,,,,0,"M5 kept closed over the SRAM pin openings, on the global-route database of trunk_keepouts: eight passes to 0 markers, trunk wire 0.00 um; ECO and sign-off not run"

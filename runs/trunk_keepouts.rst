@@ -191,6 +191,16 @@ registers -6.9 to +23.3 ps from the mean) and ``views-check`` passed, and
      - 2,735
      - 2,760
 
+After the release
+-----------------
+
+The opening at the SRAM pins needs only M4, where the pins are. With M5
+kept closed over the openings as well (06cd70a), the global-route database
+of this run routed again on a copy with 14 threads in eight passes (46,650,
+3,432, 2,197, 79, 9, 8, 8 and 0 markers, 31 min), and the trunk carried
+0.00 um on M1 to M5. The ECO round, the final stage and sign-off have not
+been run with this change, so release 1.1 keeps the figure of 0.19 um.
+
 Release bars
 ------------
 

@@ -111,8 +111,10 @@ Open:
   macro's own nets and those nets cross the trunk's track on M6. The
   keep-outs along the trunk's guides removed the dips under the rail stacks
   of the M9 strap columns (6.98 um in `release_rebuild`) with every stack
-  kept. Six attempts have missed the target; not tried: taking the trunk to
-  bank 0 clear of bank 1's pin column.
+  kept. Six attempts have missed the target. With M5 kept closed over the
+  macro pin openings as well (06cd70a, after the release), detailed route
+  on a copy of that run's global-route database gave 0 markers and 0.00 um;
+  the ECO round and sign-off have not been run with it.
 - The ECO round routes every net again from its guides: starting from the
   routed wiring, the router stopped on a pin of an untouched net
   (DRT-1231), and with unchanged wiring held it crashes writing access
