@@ -16,7 +16,10 @@ The design is not signed off. Release 1.1 is the database of run
 with global route and everything after it rerun at a414837 in the same
 checkout (RTL of e555d0e, constraints of b2fd156). Its synthesis, placement
 and clock tree are byte for byte those of release 1.0 (run
-`release_rebuild`). It is made under the fallback of
+`release_rebuild`). The flow has one later change, 06cd70a (trunk
+keep-outs, see Open), that has been run only to detailed route on a copy,
+so `make signoff` on this checkout rebuilds from global route a database
+that has not been signed off yet. Release 1.1 is made under the fallback of
 the statement of work: the best routed database that rebuilds from the
 repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25 checks passed and bench, mutants and gate-level simulation open on the engine-miss deadlock of the frozen RTL, and
 `signoff run --release` fails on those three (26 passed; failed: bench,
