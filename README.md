@@ -139,8 +139,8 @@ and M5 stays within the pin allowance. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, in 9 min 23 s at
-c42a0ef; the later commit changes only this README.
+clean clone with an empty HOME passed 9 steps, 0 failed, in 9 min 36 s at
+59ba970; the later commit changes only this README.
 
 ## Layout of the repository
 
