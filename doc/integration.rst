@@ -17,7 +17,10 @@ hand-off views written from that database by the same flow. Release 1.1
 reserved tracks and clock tree, byte for byte. It differs in routing and
 in the ECO round's repairs, and its own figures are in the run records:
 setup +12.0 ps at SS, hold +7.0 ps at FF, static drop 1.78% on VDD and
-1.12% on VSS, and ``core_clk`` insertion 267.8 to 378.3 ps at SS. The SRAM macros have typical views only, so any figure that
+1.12% on VSS, and ``core_clk`` insertion 267.8 to 378.3 ps at SS. Release 1.2
+(run ``pin_openings``, 86b9c63) again has the same placement and clock
+tree and differs in routing, with setup +5.7 ps at SS, hold +7.2 ps at FF,
+the same static drop, and ``core_clk`` insertion 268.4 to 377.5 ps at SS. The SRAM macros have typical views only, so any figure that
 includes their arcs or their power is an estimate.
 
 Outline

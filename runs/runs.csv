@@ -71,3 +71,6 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,a414837,trunk_keepouts,final,81783,,,12.0,0,7.4,,0,"ECO: routed setup -19.3 ps, +30.2 ps after repair; 162 hold buffers, 2,760 in all; keep-outs removed"
 2026-12-22,a414837,trunk_keepouts,sign-off,,,,12.0,0,7.0,,,"release 1.1: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 7 passed, rule-targets failed on 0.19 um of trunk wire"
 2026-12-22,06cd70a,trunk_keepouts,route (copy),,,,,,,,0,"M5 kept closed over the SRAM pin openings, on the global-route database of trunk_keepouts: eight passes to 0 markers, trunk wire 0.00 um; ECO and sign-off not run"
+2026-12-22,86b9c63,pin_openings,route,,,,,,,,0,"M5 closed over the SRAM pin openings; eight passes to 0 markers, 71 min on a slower machine; trunk wire 0.00 um"
+2026-12-22,86b9c63,pin_openings,final,,,,5.7,0,7.1,,0,"ECO: routed setup -19.1 ps, +30.3 ps after repair; 163 hold buffers; 697,710 um"
+2026-12-22,86b9c63,pin_openings,sign-off,81776,,,5.7,0,7.2,,,"release 1.2: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 8 passed, rule targets all zero"

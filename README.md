@@ -10,55 +10,53 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. Release 1.1 is the database of run
-`trunk_keepouts` (record `runs/trunk_keepouts.rst`), `make gds` and
-`make signoff` from a clean checkout of 0762a80 with an empty build cache,
-with global route and everything after it rerun at a414837 in the same
-checkout (RTL of e555d0e, constraints of b2fd156). Its synthesis, placement
-and clock tree are byte for byte those of release 1.0 (run
-`release_rebuild`). The flow has one later change, 06cd70a (trunk
-keep-outs, see Open), that has been run only to detailed route on a copy,
-so `make signoff` on this checkout rebuilds from global route a database
-that has not been signed off yet. Release 1.1 is made under the fallback of
-the statement of work: the best routed database that rebuilds from the
-repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25 checks passed and bench, mutants and gate-level simulation open on the engine-miss deadlock of the frozen RTL, and
-`signoff run --release` fails on those three (26 passed; failed: bench,
-mutants, gatesim), since the release bars allow nothing open. The figures below come from
-this run unless the table names another.
+The design is not signed off. Release 1.2 is the database of run
+`pin_openings` (record `runs/pin_openings.rst`), `make signoff` from a clean
+checkout of 86b9c63 with an empty build cache (RTL of e555d0e, constraints
+of b2fd156). Its placement and clock tree rebuilt unchanged from those of
+releases 1.0 and 1.1. Release 1.2 is made under the fallback of the
+statement of work: the best routed database that rebuilds from the
+repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25
+checks passed and bench, mutants and gate-level simulation open on the
+engine-miss deadlock of the frozen RTL; the release bars, which allow
+nothing open, were run on release 1.1 and failed on those three only, and
+were not run on release 1.2. The project's own checks all pass, the three
+rule targets at zero. The figures below come from this run unless the table
+names another.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `trunk_keepouts`, a414837 (`make floorplan-check` passes, bus order included) |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +12.0 ps, hold +7.0 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.57 ns | same |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 48.6 ps at TT (3 leaf drivers split in the ECO round) | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 31 min on 12 threads, peak 32.5 GB; ECO round routed every net again, six passes to 0 markers in 31 min, peak 35.4 GB; 697,830 um | same |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `pin_openings`, 86b9c63 (`make floorplan-check` passes, bus order included) |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +5.7 ps, hold +7.2 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.57 ns | same |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 50.4 ps at TT (3 leaf drivers split in the ECO round) | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 71 min on 12 threads of a 2.0 GHz machine, peak 33.6 GB; ECO round routed every net again, six passes to 0 markers, 67 min in all; 697,710 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
 | IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.12% on VSS, every rail stack kept (4.23% on VDD in `release_build` with the rail stacks under the trunk removed) | same |
 | Power | reported | 51.0 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
 | Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 75,607 placed, 81,783 routed without fill and taps (2,760 hold buffers; 12,738 in the first build) | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 81,776 in sign-off's placement count after the ECO (163 hold buffers added there; 12,738 hold buffers in the first build) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `trunk_keepouts`, a414837 |
+| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `pin_openings`, 86b9c63 |
 | Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 482 or 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
 | Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
 | Intake bound | no activate lost, no crossing dropped | miss: the engine-miss run deadlocks, and the hold model overflows the intake FIFO | bench and `make model-hold`, 056c97b |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `trunk_keepouts`, a414837 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `pin_openings`, 86b9c63 |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
 | Protocol models | no error, under 5 minutes each | `hold` fails (intake FIFO overflow); the others pass | `make model`, 056c97b |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 110.5 ps at SS, 73.3 ps at FF; insertion 267.8 to 378.3 ps at SS; scheduler port registers -6.9 to +23.3 ps from the mean; SRAMs 55 to 64 ps ahead of their input registers (`make clock-skew`) | `trunk_keepouts`, a414837 |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 0.19 um on M5 in 1 of 7 trunk nets (miss; 6.98 um in `release_rebuild`, 2.80 um in `clock_split`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 109.1 ps at SS; insertion 268.4 to 377.5 ps at SS; scheduler port registers -6.6 to +23.5 ps from the mean; SRAMs 54 to 65 ps ahead of their input registers (`make clock-skew`) | `pin_openings`, 86b9c63 |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 0.00 um on M1 to M5 (0.19 um in `trunk_keepouts`, 6.98 um in `release_rebuild`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
 | Hand-off views | built and checked against the database | every check passes (`make views-check`); report excerpts in `runs/handoff_reports.rst` | same |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
 ## Hand-off views
 
-`make views` (or `make handoff`) writes every view of release 1.1 from the
+`make views` (or `make handoff`) writes every view of release 1.2 from the
 final database into `build/flow/views`, and `make views-check` checks each
 against the database and netlist it came from. Each file is also a make
 target of its own, for example `make build/flow/views/rhm_engine.lef`.
@@ -92,7 +90,9 @@ register taps and SRAM clocks and its guides kept on M6 and M7, setup and hold i
 the hand-off views with their checks, and the project's own checks
 (floorplan, pin order and chains, scan shift, four-state reset, Vt mix,
 skew and insertion, the three rule targets and the views), each seen to
-fail on its bad cases.
+fail on its bad cases. The clock trunk carries no wire below M6 beyond
+the pin stubs, with M4 and M5 kept closed along its guides and only M4
+open at the SRAM pins (`flow/trunk_keepouts.tcl`).
 
 Open:
 
@@ -108,16 +108,6 @@ Open:
   refreshes, which rests on 8 KB rows and on a scheduler duty that the
   interface does not state, and grows the design to 108,605 synthesized
   cells, outside the outline goal. Neither is in the repository.
-- Trunk wire on M1 to M5: 0.19 um in 1 of 7 trunk nets in
-  `trunk_keepouts`, one M5 jog of `core_clk_trunk_3` beside the pins of
-  bank 1's tag macro, where the keep-outs leave M4 and M5 open for the
-  macro's own nets and those nets cross the trunk's track on M6. The
-  keep-outs along the trunk's guides removed the dips under the rail stacks
-  of the M9 strap columns (6.98 um in `release_rebuild`) with every stack
-  kept. Six attempts have missed the target. With M5 kept closed over the
-  macro pin openings as well (06cd70a, after the release), detailed route
-  on a copy of that run's global-route database gave 0 markers and 0.00 um;
-  the ECO round and sign-off have not been run with it.
 - The ECO round routes every net again from its guides: starting from the
   routed wiring, the router stopped on a pin of an untouched net
   (DRT-1231), and with unchanged wiring held it crashes writing access
@@ -140,7 +130,7 @@ placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
 clean clone with an empty HOME passed 9 steps, 0 failed, in 9 min 36 s at
-59ba970; the later commit changes only this README.
+59ba970, before the records of release 1.2.
 
 ## Layout of the repository
 
