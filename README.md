@@ -129,8 +129,9 @@ and M5 stays within the pin allowance. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, in 9 min 36 s at
-59ba970, before the records of release 1.2.
+clean clone with an empty HOME passed 9 steps, 0 failed, at 2cb3130, the records of
+release 1.2, in 17 min 12 s on the slower machine of that run (9 min 36 s
+at 59ba970 on the earlier one).
 
 ## Layout of the repository
 
