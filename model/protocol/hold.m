@@ -11,12 +11,17 @@ const
   CREDIT: 2;
 
   -- fill credit taken at allocation: an update starts only while the records
-  -- owed leave room for a fill and a victim, fill requests never wait, and a
-  -- crowded bank is exempt, at the cost of one FIFO place for the fill of an
-  -- exempt allocation
+  -- owed leave room for a fill and a victim, and fill requests never wait
   CREDIT_AT_ALLOCATION: true;
+
+  -- a crowded bank that may not start an update, for want of credit or of
+  -- free entries, spills its head: the record leaves as a DRFM request of
+  -- its row and is not counted. The earlier rule let a crowded bank update
+  -- without the credit, at the cost of one FIFO place for the fill of such
+  -- an exempt allocation.
+  SPILL: true;
   EXEMPT_RECORDS: 1;
-  FIFO_DEPTH: WINDOW + CREDIT + (CREDIT_AT_ALLOCATION ? EXEMPT_RECORDS : 0);
+  FIFO_DEPTH: WINDOW + CREDIT + (CREDIT_AT_ALLOCATION & !SPILL ? EXEMPT_RECORDS : 0);
 
   -- after the hold condition rises one more record reaches X, either the one
   -- between A and X or a FIFO head moved on the registered condition
@@ -348,7 +353,7 @@ end;
 function update_credit(b: bank_t): boolean;
 begin
   return !CREDIT_AT_ALLOCATION
-       | (buffer_count[b] >= BUFFER_CROWDED
+       | (!SPILL & buffer_count[b] >= BUFFER_CROWDED
           & (!EXEMPT_NEEDS_ROOM | records_in_use() + 2 <= FIFO_DEPTH - WINDOW))
        | records_owed() + 2 <= CREDIT;
 end;
@@ -690,6 +695,29 @@ ruleset b: bank_t do
         occupancy := occupancy + 1;
       endif;
     endif;
+    settle();
+  endrule;
+
+  -- the spilled activate's DRFM request covers every activate of its row so
+  -- far, and its count stays as it was
+  rule "crowded bank spills its head"
+    SPILL & fifo_settled() & operation[b] = IDLE
+    & buffer_count[b] >= BUFFER_CROWDED
+    & !stops_updates(b)
+    & !(update_credit(b) & free_entries() >= FREE_FOR_UPDATE)
+    & grants(1)
+    & !(STARVED_MARK & starved)
+  ==>
+  begin
+    note_grant();
+    for i: 0..BUFFER_DEPTH - 2 do
+      if i + 1 < buffer_count[b] then
+        buffer[b][i] := buffer[b][i + 1];
+      endif;
+    endfor;
+    buffer_count[b] := buffer_count[b] - 1;
+    undefine buffer[b][buffer_count[b]];
+    occupancy := occupancy + 1;
     settle();
   endrule;
 
