@@ -111,16 +111,16 @@ DRFM ports
      - Bits 23:0 are the activate address that crossed the threshold, unchanged. Bit 24 is 1 for an all-bank refresh (DRFMab) and 0 for a same-bank refresh (DRFMsb).
 
 Once ``drfmN_valid`` is high, it and ``drfmN_req`` stay unchanged until the
-request is accepted. Every crossing of subchannel N leads to exactly one
-request on ``drfmN`` (see Counting below). Bit 24 is taken from
+request is accepted. Every crossing and every spilled activate of
+subchannel N leads to exactly one request on ``drfmN`` (see Counting below). Bit 24 is taken from
 ``CONTROL.drfm_all_bank`` when the crossing is raised.
 
 Rate limit. A request is *issued* in the cycle in which it first appears on
 ``drfmN_req`` with valid high. In any window of ``RATE_WINDOW`` consecutive
 cycles, at most ``RATE_LIMIT`` requests are issued on each subchannel. A
 ``RATE_LIMIT`` of 0 holds all requests back, and values above 4 act as 4.
-Requests leave each queue in the order in which their crossings were raised.
-Crossings raised in the same cycle leave in an order that is free.
+Requests leave each queue in the order in which their crossings and spills
+were raised. Those raised in the same cycle leave in an order that is free.
 
 Latency. With the engine warm (the line is cached), an empty queue, the rate
 limit open, ``actN_hold`` low and ``drfmN_ready`` high, an activate presented in cycle 0 whose
@@ -379,11 +379,16 @@ core domain and returns to its reset value on a core reset.
      - RO
      - 0
      - cycles with ``act1_hold`` high while ready
+   * - 0x022C
+     - ``SPILL_COUNT``
+     - RO
+     - 0
+     - counted activates spilled (see Counting)
 
 Statistics are 32-bit counters that wrap. Every counted activate adds one to
-exactly one of ``HIT_COUNT``, ``MISS_COUNT`` and ``MERGE_COUNT``, so their sum
-equals ``ACT_COUNT0`` plus ``ACT_COUNT1``. Which of the three an activate
-adds to depends on timing.
+exactly one of ``HIT_COUNT``, ``MISS_COUNT``, ``MERGE_COUNT`` and
+``SPILL_COUNT``, so their sum equals ``ACT_COUNT0`` plus ``ACT_COUNT1``.
+Which of them an activate adds to depends on timing.
 
 The keys may be written only between a core reset and the first write of
 ``enable`` = 1, because a key change moves every row onto another counter.
@@ -431,16 +436,37 @@ If ``v`` reaches the threshold the row crosses and its count becomes
 ``v - THRESHOLD``, else the count becomes ``v``. Counters that no pending
 activate touched keep their stored count and never cross at a fill.
 
+A counted activate can also be *spilled*. A counter bank whose input buffer
+holds 28 or more records, and which has for 512 cycles been refused every
+update because too few hazard entries are free or the fill credit is used
+up, takes the activate at the head of its input buffer without reading its
+line, and goes on doing so while the refusal lasts. The activate's row
+then gets a DRFM request with the activate's address, queued on its
+subchannel like a crossing, and its count is left as it was. The request
+refreshes the row's neighbours, so every activate before it is covered, and
+the count that remains only makes the next crossing come early. This is what
+bounds the engine's own activates. A fill or writeback can bring an engine
+activate whose counter misses and brings a fill and a victim of its own, and
+a spill takes such an activate without a fill. A bank's input buffer
+reaches 28 records only after both ``actN_hold`` have risen, and a bank that
+waits for hazard entries gets them back within the controller's fill latency
+unless its own engine activates hold them, so an engine whose holds stay low
+never spills and a controller within its rules sees spills only in that
+case.
+
 For a bench this means the following. Take, for each row, the number of
-activates counted since the DRAM counter region was cleared. The row crosses
-once at each multiple of the threshold, and its count in the engine is the
-remainder, with one exception: a row whose stored count was nonzero when its
+activates counted since the DRAM counter region was cleared, less those
+spilled. The row crosses once at each multiple of the threshold, and its
+count in the engine is the remainder, with one exception: a row whose stored count was nonzero when its
 fill was requested, and whose activates during that fill reach the threshold
 by themselves, crosses then and restarts from its pending count. A crossing
 raised at a fill comes later than the activate that made the count, by up to
 the fill latency. The DRFM address of every crossing is the address of its
 row, which is the same for every activate of one counter while the keys are
-fixed.
+fixed. A row's requests are its crossings plus its spilled activates. The
+activates of one row are served in the order presented, so the activate that
+a spill takes is the row's earliest activate not yet served. With a
+threshold of 1 a spill cannot be told from a crossing.
 
 Requests meeting on one resource
 --------------------------------

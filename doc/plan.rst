@@ -115,7 +115,7 @@ set, tag, counter index and line id are wires of it.
 Intake buffer
 -------------
 
-Each intake has a 28-record FIFO of activate addresses between stages A and
+Each intake has a 20-record FIFO of activate addresses between stages A and
 H. An activate leaves A for H directly while the subchannel's hold register is
 low, the FIFO is empty and no record left the FIFO in the previous cycle.
 Otherwise it is written to the FIFO. The FIFO's head moves into H when, in
@@ -173,18 +173,22 @@ and the cycle in which the count includes it, so a bank starts an update
 only while the count is at most 8, which leaves two records for each of the
 four banks within the credit of 16. Fill requests never wait for credit.
 
-A bank whose input buffer holds 28 records or more starts updates without
-the credit. The FIFOs wait for that bank to drain, and their records may be
-what holds the credit, so without the exemption the bank, its missing hazard
-entries and the FIFO would wait for each other. The earlier rule took the
-credit when a fill request was loaded and deadlocked in that way: hazard
-entries whose fills waited for credit were held while the FIFO's records,
-which used that credit, waited for a crowded bank short of entries
-(model document, Counterexamples).
+No update starts without the credit. A bank whose input buffer holds 28
+records or more (crowded) and whose head may not start as an update, for
+want of free hazard entries or of credit, spills the head instead (see
+Counter bank). The FIFOs wait for a crowded bank to drain, and their records
+may be what holds the credit and the entries, so the bank must be able to
+drain without either. An earlier rule let a crowded bank update without the
+credit. Its misses then brought engine activates beyond the credit, each of
+which could miss again in the same bank, and no FIFO depth bounded them
+(model document, Counterexamples). The rule before that took the credit
+when a fill request was loaded and deadlocked: hazard entries whose fills
+waited for credit were held while the FIFO's records, which used that
+credit, waited for a crowded bank short of entries.
 
 A writeback is loaded into its port register only while the records of the
 fuller FIFO (with the one being written) and the fills loaded and not yet
-answered come to at most 23, so that its engine activate finds a place
+answered come to at most 15, so that its engine activate finds a place
 beyond the response window. Any accepted response answers one loaded fill.
 The writeback does not wait for the credit, which counted its victim when
 the entry was allocated. Held to the credit, the writeback buffer can stay
@@ -246,8 +250,7 @@ Start rules. A bank starts an operation in a cycle only if all of these hold:
 * for an update: at least four hazard entries are free. Each bank has at
   most one operation between T and C, so four free entries cover every
   allocation that the four banks can make before the count is seen again,
-* for an update: the fill credit allows it, or the bank's input buffer is
-  crowded (see Fill credit),
+* for an update: the fill credit allows it (see Fill credit),
 * the mitigation queue of the operation's subchannel grants its reservation
   (1 entry for an update, and for an install the number of counters with a
   pending count or a mark, plus two, at most 8),
@@ -258,6 +261,23 @@ Start rules. A bank starts an operation in a cycle only if all of these hold:
 
 An install has priority over an update, and a bank whose install slot is
 full starts no update while the writeback buffer has room for the install.
+
+Spill. A crowded bank whose head may not start as an update, because fewer
+than four hazard entries are free or the credit does not allow it, counts
+the cycles in which it may start neither an update nor an install. The count
+returns to zero when the bank is no longer crowded or starts an update or an
+install. From a count of 511 on (``SPILL_WAIT``, twice the controller's
+longest fill latency), the bank starts a spill of the head under the same
+spacing and queue rules as an update (one entry reserved, none granted while
+an install of the subchannel is starved).
+The spill takes no hazard entry and writes neither macro. It passes down the
+pipeline as a bubble and hands a crossing with the record's address to the
+queue at Q, so the row's neighbours are refreshed and its count stays as it
+was (interface document, Counting). A bank waiting for entries or credit
+otherwise gets them back once fills are answered and installed, so the wait
+keeps spills to the case they exist for, in which the bank's own input
+buffer holds the engine activates that the entries' installs need (through
+the writeback room) or the records that hold the credit.
 While the install waits for that room the bank starts updates, because the
 writeback may be waiting for intake FIFO room that only this bank's updates
 can free. Installs start one at a time across the four banks,
@@ -418,29 +438,19 @@ are empty and no writeback is owed.
 
 Intake FIFO. The window brings at most 4 records (presented in cycles
 ``h - 1`` to ``h + 5``, one every other cycle). Updates that start under the
-credit bring at most 16 more. An exempt update may add one fill's engine
-activate beyond the credit. A record that reaches the crowded level from this
-FIFO frees the place that the activate takes, so only records from elsewhere
-need places of their own. Those are the records between the FIFOs and the
-input buffers when the crowded condition rises, at most 4 (see Input buffer
-below), and the other subchannel's window of 4, which may arrive after the
-credit was last checked. 4 plus 16 plus 8 is the depth of 28, about 600
-flops more than the 16 records of the earlier rule.
+credit bring at most 16 more, because every update starts under the credit
+and the credit counts both FIFOs' records. A writeback's engine activate
+was counted when its entry was allocated, and a spill brings none. 4 plus 16
+is the depth of 20.
 
-Two cases are outside this bound. The writeback rule lets a victim take any
-place beyond the window, the 8 exempt places included, so the depth holds
-only while a victim and the fills of exempt updates do not want the same
-places. The bound also takes engine activates to hit in the cache: a run of
-engine activates that each miss in a crowded bank brings two activates for
-each record it takes, and no depth covers that. The hold model, with one
-subchannel and one way for each set, passes while engine activates hit. When
-they may miss it overflows the FIFO with both cases in one trace, and a
-writeback rule that counts queued fills, or an exemption that needs FIFO
-room, deadlocks instead (Protocol models, Open findings). The depth of 28
-therefore does not keep every activate when engine activates miss in a
-crowded bank. At full size the bench's case of such misses deadlocks first,
-with 24 records in one FIFO, a crowded bank short of free entries and a
-writeback that waits for a FIFO place.
+The writeback rule keeps a victim's engine activate beyond the window of
+the fuller FIFO, so it cannot take a window's place. Engine activates whose
+counters miss in a crowded bank bring no more records, because such a bank
+spills them when the credit is used up. The hold model passes with engine
+activates free to miss, with the FIFO at the window plus the credit (Protocol
+models). The earlier depth of 28 kept 8 places for the fills of updates that
+a crowded bank started without the credit, and it still overflowed or
+deadlocked when engine activates missed there.
 
 Mitigation queue reserve. As derived under Mitigation queue, at most
 ``(R + 2) / 2`` = 4 crossings of one subchannel can be raised at X after hold

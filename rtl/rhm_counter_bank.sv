@@ -73,7 +73,8 @@ module rhm_counter_bank #(
   // statistics
   output logic               hit_event,
   output logic               miss_event,
-  output logic               merge_event
+  output logic               merge_event,
+  output logic               spill_event
 );
 
   import rhm_pkg::*;
@@ -85,6 +86,10 @@ module rhm_counter_bank #(
   logic               start;
   logic               spacing_ok;
   logic               install_go;
+  logic               update_ok;
+  logic               spill_go;
+  logic [SPILL_WAIT_WIDTH-1:0] stall_q;
+  logic               stalled;
   logic [3:1]         started_q;
   logic [2:1]         wide_install_q;
   logic               walking_q;
@@ -96,6 +101,7 @@ module rhm_counter_bank #(
   // stage c
   logic               c_valid_q;
   logic               c_install_q;
+  logic               c_spill_q;
   logic               c_subchannel_q;
   logic [3:0]         c_reserve_q;
   logic [6:0]         c_set_q;
@@ -125,6 +131,7 @@ module rhm_counter_bank #(
   // stage d
   logic               d_valid_q;
   logic               d_install_q;
+  logic               d_spill_q;
   logic               d_hit_q;
   logic               d_merge_q;
   logic               d_allocate_cross_q;
@@ -143,6 +150,7 @@ module rhm_counter_bank #(
   // stage u
   logic               u_valid_q;
   logic               u_install_q;
+  logic               u_spill_q;
   logic               u_hit_q;
   logic               u_allocate_cross_q;
   logic               u_way_q;
@@ -219,10 +227,16 @@ module rhm_counter_bank #(
   assign spacing_ok = ~started_q[1] & ~started_q[3] & ~(started_q[2] & wide_install_q[2]) & (handoff_count_q <= 4'd4) & ~walking_q;
   // An install that waits for writeback room lets updates start, because the
   // writeback may wait for intake room that only this bank's updates can free.
-  // A crowded bank starts updates without the fill credit, because the intake
-  // buffers that hold the credit wait for it to drain.
+  // A crowded bank that has started nothing for SPILL_WAIT cycles spills its
+  // head while an update is refused: the record leaves as a DRFM request of
+  // its own row and is not counted. The intake buffers that hold the credit
+  // and the writeback room wait for this bank, and an update without the
+  // credit could bring engine activates that no buffer has room for.
   assign install_go = slot_ready & writeback_ok;
-  assign request = spacing_ok & (install_go ? install_turn : (head_valid & free_ok & (credit_ok | crowded_q)));
+  assign update_ok = free_ok & credit_ok;
+  assign stalled = stall_q == SPILL_WAIT_WIDTH'(SPILL_WAIT - 1);
+  assign spill_go = ~install_go & ~update_ok & crowded_q & stalled;
+  assign request = spacing_ok & (install_go ? install_turn : (head_valid & (update_ok | spill_go)));
   assign request_subchannel = install_go ? install_subchannel : head.subchannel;
   assign request_count = install_go ? install_reserve : 4'd1;
   assign request_install = install_go;
@@ -238,12 +252,23 @@ module rhm_counter_bank #(
       started_q <= '0;
       wide_install_q <= '0;
       c_valid_q <= 1'b0;
+      c_spill_q <= 1'b0;
       crowded_q <= 1'b0;
     end else begin
       started_q <= {started_q[2:1], start};
       wide_install_q <= {wide_install_q[1], install_start & (install_reserve > 4'd2)};
       c_valid_q <= start;
+      c_spill_q <= start & spill_go;
       crowded_q <= buffer_crowded;
+    end
+  end
+
+  // cycles in which a crowded bank may start neither an update nor an install
+  always_ff @(posedge clk) begin
+    if (!rst_n || !crowded_q || (start && !spill_go)) begin
+      stall_q <= '0;
+    end else if (!stalled && !install_go && !update_ok) begin
+      stall_q <= stall_q + 1'b1;
     end
   end
 
@@ -293,11 +318,11 @@ module rhm_counter_bank #(
   assign victim_tag = install_way ? way1_tag : way0_tag;
   assign new_field = {1'b1, 1'b1, c_tag_q};
 
-  assign tag_update = c_valid_q & (c_install_q | hit);
-  assign data_read = c_valid_q & (c_install_q ? victim : hit);
+  assign tag_update = c_valid_q & ~c_spill_q & (c_install_q | hit);
+  assign data_read = c_valid_q & ~c_spill_q & (c_install_q ? victim : hit);
 
   // stage c: hazard lookup of an update that misses
-  assign lookup_valid = c_valid_q & ~c_install_q;
+  assign lookup_valid = c_valid_q & ~c_install_q & ~c_spill_q;
   assign lookup_line = {c_tag_q, c_set_q, BANK ^ c_tag_q[7:6]};
   assign miss = lookup_valid & ~hit;
   assign lookup_miss = miss;
@@ -318,12 +343,14 @@ module rhm_counter_bank #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid_q <= 1'b0;
+      d_spill_q <= 1'b0;
       d_merge_q <= 1'b0;
       d_read_q <= 1'b0;
       hit_event_q <= 1'b0;
       miss_event_q <= 1'b0;
     end else begin
       d_valid_q <= c_valid_q;
+      d_spill_q <= c_spill_q;
       d_merge_q <= merge_now;
       d_read_q <= data_read;
       hit_event_q <= lookup_valid & hit;
@@ -333,8 +360,8 @@ module rhm_counter_bank #(
 
   always_ff @(posedge clk) begin
     d_install_q <= c_install_q;
-    d_hit_q <= hit;
-    d_allocate_cross_q <= threshold_is_one;
+    d_hit_q <= hit & ~c_spill_q;
+    d_allocate_cross_q <= threshold_is_one & ~c_spill_q;
     d_way_q <= way;
     d_set_q <= c_set_q;
     d_counter_q <= c_counter_q;
@@ -348,6 +375,7 @@ module rhm_counter_bank #(
   assign hit_event = hit_event_q;
   assign miss_event = miss_event_q;
   assign merge_event = d_merge_q;
+  assign spill_event = d_spill_q;
 
   // stage d: data output register
   rhm_clock_gate u_line_gate (
@@ -368,9 +396,11 @@ module rhm_counter_bank #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       u_valid_q <= 1'b0;
+      u_spill_q <= 1'b0;
       bypass_q <= 1'b0;
     end else begin
       u_valid_q <= d_valid_q;
+      u_spill_q <= d_spill_q;
       bypass_q <= bypass_next;
     end
   end
@@ -438,7 +468,7 @@ module rhm_counter_bank #(
   // An update's crossing is written as the mask bit of its counter with the
   // key bits that give back its address, so that updates and installs share
   // the hand-over below.
-  assign update_cross = u_hit_q ? hit_cross : (merge_cross | u_allocate_cross_q);
+  assign update_cross = u_spill_q | (u_hit_q ? hit_cross : (merge_cross | u_allocate_cross_q));
   assign cross_mask = u_install_q ? install_cross : ({7'b0, update_cross} << u_counter_q);
   assign cross_total = u_install_q ? ones(install_cross) : {3'b0, update_cross};
 

@@ -106,6 +106,7 @@ module rhm_engine #(
   logic [3:0]             hit_events;
   logic [3:0]             miss_events;
   logic [3:0]             merge_events;
+  logic [3:0]             spill_events;
 
   // hazard table
   logic                   free_ok;
@@ -176,6 +177,7 @@ module rhm_engine #(
     .hit_events(hit_events),
     .miss_events(miss_events),
     .merge_events({x_merge_event, merge_events}),
+    .spill_events(spill_events),
     .fill_accepted(fill_req_valid & fill_req_ready),
     .wb_accepted(wb_valid & wb_ready),
     .hold(act_hold)
@@ -333,7 +335,8 @@ module rhm_engine #(
       .queue_subchannel(bank_queue_subchannel[k]),
       .hit_event(hit_events[k]),
       .miss_event(miss_events[k]),
-      .merge_event(merge_events[k])
+      .merge_event(merge_events[k]),
+      .spill_event(spill_events[k])
     );
 
     rhm_tag_ram u_tag (

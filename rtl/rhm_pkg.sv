@@ -15,7 +15,7 @@ package rhm_pkg;
   localparam int KEYS = 32;
 
   // intake buffer, input buffer and mitigation queue sizes
-  localparam int INTAKE_DEPTH = 28;
+  localparam int INTAKE_DEPTH = 20;
   localparam int RESPONSE_WINDOW = 4;
   localparam int BUFFER_DEPTH = 32;
   localparam int BUFFER_HOLD_LEVEL = 24;
@@ -23,6 +23,11 @@ package rhm_pkg;
   localparam int QUEUE_DEPTH = 16;
   localparam int QUEUE_HOLD_LEVEL = 12;
   localparam int RATE_TIMERS = 4;
+
+  // cycles that a crowded bank waits for an update or install before it
+  // spills, twice the controller's longest fill latency
+  localparam int SPILL_WAIT = 512;
+  localparam int SPILL_WAIT_WIDTH = $clog2(SPILL_WAIT);
 
   // records owed to the intake buffers: their records, fills not yet answered,
   // victims still to come and writebacks not yet accepted
