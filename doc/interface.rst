@@ -380,15 +380,20 @@ core domain and returns to its reset value on a core reset.
      - 0
      - cycles with ``act1_hold`` high while ready
    * - 0x022C
-     - ``SPILL_COUNT``
+     - ``SPILL_COUNT0``
      - RO
      - 0
-     - counted activates spilled (see Counting)
+     - counted activates of subchannel 0 that were spilled (see Counting)
+   * - 0x0230
+     - ``SPILL_COUNT1``
+     - RO
+     - 0
+     - counted activates of subchannel 1 that were spilled
 
 Statistics are 32-bit counters that wrap. Every counted activate adds one to
-exactly one of ``HIT_COUNT``, ``MISS_COUNT``, ``MERGE_COUNT`` and
-``SPILL_COUNT``, so their sum equals ``ACT_COUNT0`` plus ``ACT_COUNT1``.
-Which of them an activate adds to depends on timing.
+exactly one of ``HIT_COUNT``, ``MISS_COUNT``, ``MERGE_COUNT``,
+``SPILL_COUNT0`` and ``SPILL_COUNT1``, so their sum equals ``ACT_COUNT0``
+plus ``ACT_COUNT1``. Which of them an activate adds to depends on timing.
 
 The keys may be written only between a core reset and the first write of
 ``enable`` = 1, because a key change moves every row onto another counter.
@@ -436,23 +441,23 @@ If ``v`` reaches the threshold the row crosses and its count becomes
 ``v - THRESHOLD``, else the count becomes ``v``. Counters that no pending
 activate touched keep their stored count and never cross at a fill.
 
-A counted activate can also be *spilled*. A counter bank whose input buffer
-holds 28 or more records, and which has for 512 cycles been refused every
-update because too few hazard entries are free or the fill credit is used
-up, takes the activate at the head of its input buffer without reading its
-line, and goes on doing so while the refusal lasts. The activate's row
-then gets a DRFM request with the activate's address, queued on its
-subchannel like a crossing, and its count is left as it was. The request
-refreshes the row's neighbours, so every activate before it is covered, and
-the count that remains only makes the next crossing come early. This is what
-bounds the engine's own activates. A fill or writeback can bring an engine
-activate whose counter misses and brings a fill and a victim of its own, and
-a spill takes such an activate without a fill. A bank's input buffer
-reaches 28 records only after both ``actN_hold`` have risen, and a bank that
-waits for hazard entries gets them back within the controller's fill latency
-unless its own engine activates hold them, so an engine whose holds stay low
-never spills and a controller within its rules sees spills only in that
-case.
+A counted activate can also be *spilled*. While a counter bank's input
+buffer holds 28 or more records and the engine's fills and writebacks owe
+more engine activates than the intake buffers can still take, the bank
+takes its activates without starting fills. An activate whose line is
+cached is counted, and one whose line has a fill in flight merges as usual.
+An activate whose line is neither is spilled: its row gets a DRFM request
+with the activate's address, queued on its subchannel like a crossing, and
+its count is left as it was. The request refreshes the row's neighbours, so
+every activate of the row before it is covered, and the count that remains
+only makes the next crossing come early. A fill or writeback can bring an
+engine activate whose counter misses and would bring a fill and a victim of
+its own. Spilling such activates while the intake buffers are short of room
+keeps the engine activates waiting there bounded. A bank's input buffer
+reaches 28 records only after both ``actN_hold`` have risen, so a spill
+happens only while both holds are high, and an engine whose holds stay low
+never spills. Spills are otherwise rare: they need the intake buffers to
+hold the engine activates of several fills and writebacks at once.
 
 For a bench this means the following. Take, for each row, the number of
 activates counted since the DRAM counter region was cleared, less those
@@ -463,10 +468,15 @@ by themselves, crosses then and restarts from its pending count. A crossing
 raised at a fill comes later than the activate that made the count, by up to
 the fill latency. The DRFM address of every crossing is the address of its
 row, which is the same for every activate of one counter while the keys are
-fixed. A row's requests are its crossings plus its spilled activates. The
-activates of one row are served in the order presented, so the activate that
-a spill takes is the row's earliest activate not yet served. With a
-threshold of 1 a spill cannot be told from a crossing.
+fixed. A row's requests are its crossings plus its spilled activates. A
+bench can check this as follows. For each row there is a number ``k`` of
+spilled activates, zero for a row with no activate presented while both
+holds were high, such that the row's requests are ``k`` plus the crossings
+of its other counted activates, and its final count is that of those other
+activates. The ``k`` of a subchannel's rows add up to its ``SPILL_COUNTN``.
+Which of a row's activates was spilled does not matter, because they share
+the row's address and its count. With a threshold of 1 a spill cannot be
+told from a crossing.
 
 Requests meeting on one resource
 --------------------------------

@@ -42,25 +42,24 @@ every feature exceeds the limit.
      - no error
    * - ``hold_engine_hits``
      - two banks, one subchannel, threshold 1, engine activates on line 1
-     - 1,669,944
-     - 91
+     - 392,760
+     - 2
      - no error
    * - ``hold``
      - as ``hold_engine_hits``, engine activates on any line
-     - 5,727,273 before the error
-     - 157
-     - intake FIFO overflow
+     - 1,883,232
+     - 11
+     - no error
 
-These figures and those below were taken with three checker threads on three
-processors (``MODEL_THREADS=3``), and ``make model`` took 9.9 minutes before
-the ``hold`` run was given engine activates that miss. A run that ends on an
-error stops at a state count that varies with the thread schedule. The
-pipeline run is the closest to the limit, and on a busier machine it once ran
-past 300 s and failed. On three processors shared with other work the
-``messages`` run later timed out at 4.48 million states, so the ``hold`` rows
-come from ``make model-hold``, which runs the two hold runs alone, on the
-same shared processors (5.4 minutes in all). ``make model`` now fails in
-``hold`` (Open findings).
+The state counts above come from ``make model`` with four checker threads
+(``MODEL_THREADS=4``) at commit 97dc4a2, which took 6.9 minutes in all. The
+times of the first three runs are those of the earlier three-thread runs on
+a slower machine, which came to the same state counts (181, 137 and 211 s;
+119, 98 and 133 s with four threads here). A run that ends on an error stops
+at a state count that varies with the thread schedule. The pipeline run is
+the closest to the limit, and on a busier machine it once ran past 300 s and
+failed. Before crowded banks spilled, the ``hold`` run ended on an intake
+FIFO overflow (Engine activates that miss, below).
 
 Message model
 -------------
@@ -219,6 +218,13 @@ such an install. An install that waits for writeback room asks for no
 reservation. The queue drains one request at a time whenever the scheduler
 accepts one, which stands for the rate limit.
 
+A bank whose input buffer is at its crowded level and which is refused the
+credit takes its head in a restricted update (``SPILL``), under the same
+grant and starved-mark rules as an update and whatever the free entries. A
+hit or a merge is counted as in an update. A miss without an entry
+allocates nothing and is spilled: it takes a queue place and leaves every
+count as it was, so the reference does not count it.
+
 A bank starts an update only while the records owed leave room for two more
 within the credit, or while its input buffer is at its crowded level or
 above. The records owed are the FIFO records, two for each entry until its
@@ -274,14 +280,11 @@ whether a trace rests on a FIFO that waits while it could drain.
      - 8
      - 0
    * - Records in use at most before a writeback
-     - 23
-     - 2
-   * - Exempt records
-     - 8
+     - 15
      - 1
    * - Intake FIFO places
-     - 28
-     - 4
+     - 20
+     - 3
    * - Queue hold level, places
      - 12, 17
      - 2, 4
@@ -299,11 +302,9 @@ Each figure keeps the specification's derivation. The crowded level lies the
 window above the hold level, as 28 lies 4 above 24. The input buffer has two
 places beyond it, for the FIFO head moved on the registered condition and the
 record between A and X. The start rule leaves room for two records, one
-bank's update, because a step starts one update. The FIFO holds the window,
-the credit and the exempt records, and a writeback may use any place beyond
-the window. The one exempt record stands for the record between A and X, the
-only record that can lift a bank to its crowded level without leaving the
-FIFO. The queue holds its hold level plus one kept place for the late record
+bank's update, because a step starts one update. The FIFO holds the window
+and the credit, and a writeback may use any place beyond the window. The
+queue holds its hold level plus one kept place for the late record
 and one for a reservation granted in the cycle of a crossing at X. Two entries with one
 needed free let every entry be taken, so that updates stall on free entries.
 The install reserves one place fewer than the start rules, because the extra
@@ -328,20 +329,19 @@ The scheduler can stop normal activates for good in any state, engine
 activates go on, and every path must then end with the engine idle. This also
 shows that every waiting install starts once normal activates stop.
 
-The model leaves out timing (response time, fill latency, the rate window and
-the spacing of FIFO moves), the second subchannel and therefore the fuller of
-two FIFOs and the other subchannel's window, more than one way for a set,
-more than two hazard entries (so at most two fills of exempt updates wait
-beside one victim), counts above a threshold of 1, the bank pipeline, the
-same-cycle reservation race that the message model checks, core reset, and
-rows that are already open (a fill or writeback that needs no engine activate
-only brings fewer records). The exempt places of the specification (the
-records between the FIFOs and the input buffers and the other subchannel's
-window) therefore stand as one place, and a run of engine activates that
-miss is at most as long as the two entries allow before one is installed. An install can also wait while
-merges at X raise crossings into the kept places. The starved mark does not
-stop those, and the model does not bound that wait, which ends when the rate
-limit drains faster than merges at X reach the threshold.
+The model leaves out timing (response time, fill latency, the rate window,
+the spacing of FIFO moves and the spill's 512-cycle wait), the second
+subchannel and therefore the fuller of two FIFOs and the other subchannel's
+window, more than one way for a set, more than two hazard entries, counts
+above a threshold of 1, the bank pipeline, the same-cycle reservation race
+that the message model checks, core reset, and rows that are already open (a
+fill or writeback that needs no engine activate only brings fewer records).
+A run of engine activates that miss is therefore at most as long as the two
+entries allow before one is installed or a record is spilled. An install can
+also wait while merges at X raise crossings into the kept places. The
+starved mark does not stop those, and the model does not bound that wait,
+which ends when the rate limit drains faster than merges at X reach the
+threshold.
 
 Decisions
 ---------
@@ -371,11 +371,17 @@ Decisions
 Counterexamples
 ---------------
 
-Each rule below is needed. With its earlier form the checker reports the
-error shown, and with the specification's form every run passes.
-``make model-counterexamples`` builds each earlier form and requires that
-error. The hold model's earlier forms are built with engine activates on
-line 1 (``ENGINE_MISSES`` false), the size at which they were found.
+Each rule below was needed when it was made. With its earlier form the
+checker reports the error shown, and with the specification's form every run
+passes. ``make model-counterexamples`` builds each earlier form and requires
+that error. The hold model's earlier forms are built with engine activates
+on line 1 (``ENGINE_MISSES`` false), the size at which they were found,
+except the last. Two of them (marked "no spill") were found while crowded
+banks updated without the credit and are built that way. With restricted
+updates the model, which has no time, finds no error without them, because
+a restricted update can end each wait once the credit runs out. They are
+kept, because each of these waits would otherwise hold a bank until
+engine activates had used up the credit, and then cost spills.
 
 .. list-table::
    :header-rows: 1
@@ -422,19 +428,19 @@ line 1 (``ENGINE_MISSES`` false), the size at which they were found.
      - intake FIFO overflow
    * - Updates go on while the install waits for writeback room
      - a full install slot stops updates
-     - ``hold.m``, ``UPDATES_WHILE_INSTALL_WAITS`` false
+     - ``hold.m``, ``UPDATES_WHILE_INSTALL_WAITS`` false, no spill
      - deadlock
    * - Starved mark kept only by an install that could start
      - kept by any ready install
-     - ``hold.m``, ``MARK_NEEDS_WRITEBACK_ROOM`` false
+     - ``hold.m``, ``MARK_NEEDS_WRITEBACK_ROOM`` false, no spill
      - deadlock
    * - Fill credit taken when an update starts
      - taken when the fill request is loaded
      - ``hold.m``, ``CREDIT_AT_ALLOCATION`` false
      - deadlock
-   * - Exempt place in the intake FIFO
-     - window and credit only
-     - ``hold.m``, ``EXEMPT_RECORDS`` 0, no deadlock test
+   * - A crowded bank refused the credit allocates nothing and spills a miss
+     - it updates without the credit, with one more FIFO place
+     - ``hold.m``, ``SPILL`` false, engine activates on any line, no deadlock test
      - intake FIFO overflow
 
 Victim handed over at Q. Lines 0 and 1 are cached and dirty, and the fill for
@@ -524,24 +530,26 @@ waits for credit too. Bank 1 starts no update, because no entry is free.
 Taken when the update starts, the credit is never needed by a fill request,
 so the entries return and bank 1 drains.
 
-No exempt place. Bank 1's input buffer reaches its crowded level with the
-record that was between A and X, and bank 1 starts an update without the
-credit and allocates an entry for line 1. The FIFO already holds the engine
-activate of line 0's fill, a window activate and the engine activate of line
-2's writeback, which use the window and the credit, and line 1's fill brings
-a fourth record to a FIFO of three.
+Crowded bank updates without the credit. Lines 0 and 2 take turns in bank
+0's one way, and bank 0's input buffer is at its crowded level, so the FIFO
+waits for it while bank 0 updates without the credit. Its install of line 2
+evicts line 0 dirty, and its next update, of line 0, misses and allocates an
+entry. The engine activates of line 0's writeback and of its fill have their
+counters on line 0 again, so they wait in the FIFO for bank 0, and each
+record that bank 0 takes brings two back. The trace ends when a fill's
+engine activate meets a full FIFO (Engine activates that miss, below).
 
 Fill credit at allocation
 -------------------------
 
 The specification takes the fill credit when an update starts, so a fill
 request never waits and the entries of a stalled bank always return. An
-update needs room for the fill and the victim of its line, a bank whose input
-buffer is at its crowded level is exempt, and the FIFO has one place for the
-fill of an exempt update beyond the window and the credit. The runs below
-change one rule of the model as given (credit 2, one exempt record, four FIFO
-places, a writeback that waits for a FIFO place beyond the window), with
-engine activates on line 1.
+update needs room for the fill and the victim of its line. The runs below
+were made before crowded banks spilled, when such a bank was exempt from the
+credit and the FIFO had one place for the fill of an exempt update beyond
+the window and the credit. Each changes one rule of the model as it then
+stood (credit 2, one exempt record, four FIFO places, a writeback that waits
+for a FIFO place beyond the window), with engine activates on line 1.
 
 .. list-table:: Variants of the fill credit
    :header-rows: 1
@@ -579,8 +587,11 @@ engine activates on line 1.
      - 16
      - no error
 
-Open findings
--------------
+Engine activates that miss
+--------------------------
+
+These findings led to the spill. They were made while a crowded bank
+updated without the credit, and the text keeps that tense.
 
 Held to the credit, as the model allows, the writeback deadlocked
 ``test=engine_activates`` at full size. The writeback buffer held four
@@ -592,10 +603,10 @@ two entries and one writeback place the model cannot reach that state, and
 it passes with either rule. A writeback therefore waits only for a FIFO
 place beyond the window.
 
-An exemption limited to the credit plus the exempt records deadlocks in the
-model, so a crowded bank is exempt whatever the records owed.
+An exemption limited to the credit plus the exempt records deadlocked in the
+model, so a crowded bank was exempt whatever the records owed.
 
-Engine activates that miss overflow the intake FIFO. With the counter of an
+Engine activates that miss overflowed the intake FIFO. With the counter of an
 engine activate's row on any line, the ``hold`` run reports an intake FIFO
 overflow after 47 to 54 steps, depending on the thread schedule. The trace
 below is the one found with ``FIFO_EAGER`` set (55 steps), in which the FIFO
@@ -657,8 +668,13 @@ instead of two pass, so the model finds no fault in the writeback rule alone.
      - 1,935,696
      - 118
      - no error
+   * - Spill, as the specification now stands (``hold``, commit 97dc4a2)
+     - 1,883,232
+     - 11
+     - no error
 
-These times were taken on three processors shared with other work.
+The times of the earlier rows were taken on three processors shared with
+other work, the last with four threads on a faster machine.
 
 At full size the bench shows the same cycle as a deadlock before any record
 is lost. In ``test=hold_engine_misses`` the counter region's rows lie on
@@ -690,6 +706,10 @@ this case each such rule also stops the records' only way out: the updates
 of the crowded bank need the entries and the writeback room that the stopped
 fills and writebacks hold. Closing the cycle needs a bound on how long
 engine activates can keep missing, or a path for them that allocates no
-entry. Both need the engine to tell the counter region's rows from other
-rows, which the interface cannot promise today, because the engine cannot
-tell engine activates from other activates.
+entry. The restricted update with its spill is such a path. It takes the
+head record of a crowded bank refused the credit, whether it is an engine
+activate or not, so the engine need not tell the counter region's rows from
+others, and it needs no entry, no credit and no writeback room. Only its queue place remains, and the
+queue drains at the rate limit whatever the cache path does. With it no
+update starts without the credit, so every record in a FIFO is a window
+activate or owed under the credit.

@@ -173,13 +173,12 @@ and the cycle in which the count includes it, so a bank starts an update
 only while the count is at most 8, which leaves two records for each of the
 four banks within the credit of 16. Fill requests never wait for credit.
 
-No update starts without the credit. A bank whose input buffer holds 28
-records or more (crowded) and whose head may not start as an update, for
-want of free hazard entries or of credit, spills the head instead (see
-Counter bank). The FIFOs wait for a crowded bank to drain, and their records
-may be what holds the credit and the entries, so the bank must be able to
-drain without either. An earlier rule let a crowded bank update without the
-credit. Its misses then brought engine activates beyond the credit, each of
+No allocation happens without the credit. A bank whose input buffer holds
+28 records or more (crowded) and which is refused the credit starts a
+restricted update of its head instead (see Counter bank). The FIFOs wait
+for a crowded bank to drain, and their records may be what holds the credit,
+so the bank must be able to drain without it. An earlier rule let a crowded
+bank update without the credit. Its misses then brought engine activates beyond the credit, each of
 which could miss again in the same bank, and no FIFO depth bounded them
 (model document, Counterexamples). The rule before that took the credit
 when a fill request was loaded and deadlocked: hazard entries whose fills
@@ -262,22 +261,20 @@ Start rules. A bank starts an operation in a cycle only if all of these hold:
 An install has priority over an update, and a bank whose install slot is
 full starts no update while the writeback buffer has room for the install.
 
-Spill. A crowded bank whose head may not start as an update, because fewer
-than four hazard entries are free or the credit does not allow it, counts
-the cycles in which it may start neither an update nor an install. The count
-returns to zero when the bank is no longer crowded or starts an update or an
-install. From a count of 511 on (``SPILL_WAIT``, twice the controller's
-longest fill latency), the bank starts a spill of the head under the same
+Restricted update and spill. A crowded bank refused the credit starts a
+restricted update of its head, whatever the free entries, under the same
 spacing and queue rules as an update (one entry reserved, none granted while
-an install of the subchannel is starved).
-The spill takes no hazard entry and writes neither macro. It passes down the
-pipeline as a bubble and hands a crossing with the record's address to the
-queue at Q, so the row's neighbours are refreshed and its count stays as it
-was (interface document, Counting). A bank waiting for entries or credit
-otherwise gets them back once fills are answered and installed, so the wait
-keeps spills to the case they exist for, in which the bank's own input
-buffer holds the engine activates that the entries' installs need (through
-the writeback room) or the records that hold the credit.
+an install of the subchannel is starved). A restricted update that hits or
+merges is an update like any other. One that misses with no entry for its
+line allocates nothing and is spilled: it writes neither macro, passes down
+the pipeline as a bubble and hands a crossing with the record's address to
+the queue at Q, so the row's neighbours are refreshed and its count stays as
+it was (interface document, Counting). A crowded bank that has the credit
+but fewer than four free entries waits as before. Its entries return,
+because with the records owed at most 8 a writeback always finds its FIFO
+place, so installs wait only for the queue, which drains at the rate limit.
+A crowded bank refused the credit cannot wait, because the records that hold
+the credit may be FIFO records waiting for it.
 While the install waits for that room the bank starts updates, because the
 writeback may be waiting for intake FIFO room that only this bank's updates
 can free. Installs start one at a time across the four banks,

@@ -17,6 +17,10 @@ MODEL_ENGINE_HITS := -e 's/^  ENGINE_MISSES: true;/  ENGINE_MISSES: false;/'
 # fill credit taken when the fill request is loaded, the earlier rule
 MODEL_CREDIT_AT_LOAD := -e 's/^  CREDIT_AT_ALLOCATION: true;/  CREDIT_AT_ALLOCATION: false;/'
 
+# crowded banks updating without the credit instead of spilling, the rule
+# under which the waits below were found; a spill ends each of them
+MODEL_NO_SPILL := -e 's/^  SPILL: true;/  SPILL: false;/'
+
 # $(1) name, $(2) source, $(3) sed arguments
 define model_source
 	sed $(3) $(2) > $(MODEL_BUILD)/$(1).m
@@ -91,11 +95,11 @@ model-counterexamples: model-tools
 	$(call model_fail,no_starved_mark,an install waits while updates take the queue,--deadlock-detection off)
 	$(call model_source,credit_at_accept,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_CREDIT_AT_LOAD) -e 's/^  CREDIT_COUNTS_REQUEST: true;/  CREDIT_COUNTS_REQUEST: false;/')
 	$(call model_fail,credit_at_accept,intake FIFO overflow,--deadlock-detection off)
-	$(call model_source,install_priority,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  UPDATES_WHILE_INSTALL_WAITS: true;/  UPDATES_WHILE_INSTALL_WAITS: false;/')
+	$(call model_source,install_priority,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_NO_SPILL) -e 's/^  UPDATES_WHILE_INSTALL_WAITS: true;/  UPDATES_WHILE_INSTALL_WAITS: false;/')
 	$(call model_fail,install_priority,deadlock)
-	$(call model_source,mark_without_room,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  MARK_NEEDS_WRITEBACK_ROOM: true;/  MARK_NEEDS_WRITEBACK_ROOM: false;/')
+	$(call model_source,mark_without_room,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_NO_SPILL) -e 's/^  MARK_NEEDS_WRITEBACK_ROOM: true;/  MARK_NEEDS_WRITEBACK_ROOM: false;/')
 	$(call model_fail,mark_without_room,deadlock)
 	$(call model_source,credit_at_load,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) $(MODEL_CREDIT_AT_LOAD))
 	$(call model_fail,credit_at_load,deadlock)
-	$(call model_source,no_exempt_place,$(MODEL_PROTOCOL)/hold.m,$(MODEL_ENGINE_HITS) -e 's/^  EXEMPT_RECORDS: 1;/  EXEMPT_RECORDS: 0;/')
-	$(call model_fail,no_exempt_place,intake FIFO overflow,--deadlock-detection off)
+	$(call model_source,crowded_exempt,$(MODEL_PROTOCOL)/hold.m,-e 's/^  SPILL: true;/  SPILL: false;/')
+	$(call model_fail,crowded_exempt,intake FIFO overflow,--deadlock-detection off)

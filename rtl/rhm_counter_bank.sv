@@ -74,7 +74,8 @@ module rhm_counter_bank #(
   output logic               hit_event,
   output logic               miss_event,
   output logic               merge_event,
-  output logic               spill_event
+  output logic               spill_event,
+  output logic               spill_subchannel
 );
 
   import rhm_pkg::*;
@@ -87,9 +88,7 @@ module rhm_counter_bank #(
   logic               spacing_ok;
   logic               install_go;
   logic               update_ok;
-  logic               spill_go;
-  logic [SPILL_WAIT_WIDTH-1:0] stall_q;
-  logic               stalled;
+  logic               restricted_go;
   logic [3:1]         started_q;
   logic [2:1]         wide_install_q;
   logic               walking_q;
@@ -101,7 +100,7 @@ module rhm_counter_bank #(
   // stage c
   logic               c_valid_q;
   logic               c_install_q;
-  logic               c_spill_q;
+  logic               c_restricted_q;
   logic               c_subchannel_q;
   logic [3:0]         c_reserve_q;
   logic [6:0]         c_set_q;
@@ -126,6 +125,7 @@ module rhm_counter_bank #(
   logic               data_read;
   logic               miss;
   logic               merge_now;
+  logic               spill_now;
   logic [14:0]        new_field;
 
   // stage d
@@ -227,16 +227,16 @@ module rhm_counter_bank #(
   assign spacing_ok = ~started_q[1] & ~started_q[3] & ~(started_q[2] & wide_install_q[2]) & (handoff_count_q <= 4'd4) & ~walking_q;
   // An install that waits for writeback room lets updates start, because the
   // writeback may wait for intake room that only this bank's updates can free.
-  // A crowded bank that has started nothing for SPILL_WAIT cycles spills its
-  // head while an update is refused: the record leaves as a DRFM request of
-  // its own row and is not counted. The intake buffers that hold the credit
-  // and the writeback room wait for this bank, and an update without the
-  // credit could bring engine activates that no buffer has room for.
+  // A crowded bank refused the fill credit starts a restricted update, which
+  // counts a hit or a merge but spills a miss without an entry: the record
+  // leaves as a DRFM request of its own row and is not counted. The intake
+  // buffers that hold the credit wait for this bank, and an allocation
+  // without the credit could bring engine activates that no buffer has room
+  // for.
   assign install_go = slot_ready & writeback_ok;
   assign update_ok = free_ok & credit_ok;
-  assign stalled = stall_q == SPILL_WAIT_WIDTH'(SPILL_WAIT - 1);
-  assign spill_go = ~install_go & ~update_ok & crowded_q & stalled;
-  assign request = spacing_ok & (install_go ? install_turn : (head_valid & (update_ok | spill_go)));
+  assign restricted_go = ~install_go & crowded_q & ~credit_ok;
+  assign request = spacing_ok & (install_go ? install_turn : (head_valid & (update_ok | restricted_go)));
   assign request_subchannel = install_go ? install_subchannel : head.subchannel;
   assign request_count = install_go ? install_reserve : 4'd1;
   assign request_install = install_go;
@@ -252,23 +252,14 @@ module rhm_counter_bank #(
       started_q <= '0;
       wide_install_q <= '0;
       c_valid_q <= 1'b0;
-      c_spill_q <= 1'b0;
+      c_restricted_q <= 1'b0;
       crowded_q <= 1'b0;
     end else begin
       started_q <= {started_q[2:1], start};
       wide_install_q <= {wide_install_q[1], install_start & (install_reserve > 4'd2)};
       c_valid_q <= start;
-      c_spill_q <= start & spill_go;
+      c_restricted_q <= start & restricted_go;
       crowded_q <= buffer_crowded;
-    end
-  end
-
-  // cycles in which a crowded bank may start neither an update nor an install
-  always_ff @(posedge clk) begin
-    if (!rst_n || !crowded_q || (start && !spill_go)) begin
-      stall_q <= '0;
-    end else if (!stalled && !install_go && !update_ok) begin
-      stall_q <= stall_q + 1'b1;
     end
   end
 
@@ -318,16 +309,17 @@ module rhm_counter_bank #(
   assign victim_tag = install_way ? way1_tag : way0_tag;
   assign new_field = {1'b1, 1'b1, c_tag_q};
 
-  assign tag_update = c_valid_q & ~c_spill_q & (c_install_q | hit);
-  assign data_read = c_valid_q & ~c_spill_q & (c_install_q ? victim : hit);
+  assign tag_update = c_valid_q & (c_install_q | hit);
+  assign data_read = c_valid_q & (c_install_q ? victim : hit);
 
   // stage c: hazard lookup of an update that misses
-  assign lookup_valid = c_valid_q & ~c_install_q & ~c_spill_q;
+  assign lookup_valid = c_valid_q & ~c_install_q;
   assign lookup_line = {c_tag_q, c_set_q, BANK ^ c_tag_q[7:6]};
   assign miss = lookup_valid & ~hit;
   assign lookup_miss = miss;
   assign lookup_counter = c_counter_q;
-  assign allocate = miss & ~lookup_found;
+  assign allocate = miss & ~lookup_found & ~c_restricted_q;
+  assign spill_now = miss & ~lookup_found & c_restricted_q;
   assign merge_now = miss & lookup_found;
   assign allocate_row = c_addr_q[17:3];
   assign allocate_key = c_addr_q[2:0] ^ c_counter_q;
@@ -350,7 +342,7 @@ module rhm_counter_bank #(
       miss_event_q <= 1'b0;
     end else begin
       d_valid_q <= c_valid_q;
-      d_spill_q <= c_spill_q;
+      d_spill_q <= spill_now;
       d_merge_q <= merge_now;
       d_read_q <= data_read;
       hit_event_q <= lookup_valid & hit;
@@ -360,8 +352,8 @@ module rhm_counter_bank #(
 
   always_ff @(posedge clk) begin
     d_install_q <= c_install_q;
-    d_hit_q <= hit & ~c_spill_q;
-    d_allocate_cross_q <= threshold_is_one & ~c_spill_q;
+    d_hit_q <= hit;
+    d_allocate_cross_q <= threshold_is_one;
     d_way_q <= way;
     d_set_q <= c_set_q;
     d_counter_q <= c_counter_q;
@@ -376,6 +368,7 @@ module rhm_counter_bank #(
   assign miss_event = miss_event_q;
   assign merge_event = d_merge_q;
   assign spill_event = d_spill_q;
+  assign spill_subchannel = d_subchannel_q;
 
   // stage d: data output register
   rhm_clock_gate u_line_gate (
@@ -408,7 +401,7 @@ module rhm_counter_bank #(
   always_ff @(posedge clk) begin
     u_install_q <= d_install_q;
     u_hit_q <= d_hit_q;
-    u_allocate_cross_q <= d_allocate_cross_q & ~d_hit_q & ~d_merge_q;
+    u_allocate_cross_q <= d_allocate_cross_q & ~d_hit_q & ~d_merge_q & ~d_spill_q;
     u_way_q <= d_way_q;
     u_set_q <= d_set_q;
     u_counter_q <= d_counter_q;

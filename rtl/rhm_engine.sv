@@ -107,6 +107,7 @@ module rhm_engine #(
   logic [3:0]             miss_events;
   logic [3:0]             merge_events;
   logic [3:0]             spill_events;
+  logic [3:0]             spill_subchannels;
 
   // hazard table
   logic                   free_ok;
@@ -177,7 +178,7 @@ module rhm_engine #(
     .hit_events(hit_events),
     .miss_events(miss_events),
     .merge_events({x_merge_event, merge_events}),
-    .spill_events(spill_events),
+    .spill_events({spill_events & spill_subchannels, spill_events & ~spill_subchannels}),
     .fill_accepted(fill_req_valid & fill_req_ready),
     .wb_accepted(wb_valid & wb_ready),
     .hold(act_hold)
@@ -336,7 +337,8 @@ module rhm_engine #(
       .hit_event(hit_events[k]),
       .miss_event(miss_events[k]),
       .merge_event(merge_events[k]),
-      .spill_event(spill_events[k])
+      .spill_event(spill_events[k]),
+      .spill_subchannel(spill_subchannels[k])
     );
 
     rhm_tag_ram u_tag (

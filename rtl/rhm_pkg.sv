@@ -24,11 +24,6 @@ package rhm_pkg;
   localparam int QUEUE_HOLD_LEVEL = 12;
   localparam int RATE_TIMERS = 4;
 
-  // cycles that a crowded bank waits for an update or install before it
-  // spills, twice the controller's longest fill latency
-  localparam int SPILL_WAIT = 512;
-  localparam int SPILL_WAIT_WIDTH = $clog2(SPILL_WAIT);
-
   // records owed to the intake buffers: their records, fills not yet answered,
   // victims still to come and writebacks not yet accepted
   localparam int FILL_CREDIT = 16;

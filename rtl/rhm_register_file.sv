@@ -23,7 +23,7 @@ module rhm_register_file (
   input  logic [3:0]                                   hit_events,
   input  logic [3:0]                                   miss_events,
   input  logic [5:0]                                   merge_events,
-  input  logic [3:0]                                   spill_events,
+  input  logic [7:0]                                   spill_events,
   input  logic                                         fill_accepted,
   input  logic                                         wb_accepted,
   input  logic [1:0]                                   hold
@@ -32,7 +32,7 @@ module rhm_register_file (
   import rhm_pkg::*;
 
   localparam int INIT_WIDTH = $clog2(INIT_CYCLES);
-  localparam int STATISTICS = 12;
+  localparam int STATISTICS = 13;
 
   // byte addresses
   localparam logic [15:0] CONTROL_ADDR = 16'h0000;
@@ -246,7 +246,8 @@ module rhm_register_file (
       increment_q[8] <= {2'b0, wb_accepted};
       increment_q[9] <= {2'b0, hold[0] & ready_q};
       increment_q[10] <= {2'b0, hold[1] & ready_q};
-      increment_q[11] <= event_count({2'b0, spill_events});
+      increment_q[11] <= event_count({2'b0, spill_events[3:0]});
+      increment_q[12] <= event_count({2'b0, spill_events[7:4]});
     end
   end
 

@@ -14,9 +14,9 @@ const
   -- owed leave room for a fill and a victim, and fill requests never wait
   CREDIT_AT_ALLOCATION: true;
 
-  -- a crowded bank that may not start an update, for want of credit or of
-  -- free entries, spills its head: the record leaves as a DRFM request of
-  -- its row and is not counted. The earlier rule let a crowded bank update
+  -- a crowded bank refused the credit takes its head without allocating:
+  -- a miss without an entry is spilled, leaving as a DRFM request of its row
+  -- without being counted. The earlier rule let a crowded bank update
   -- without the credit, at the cost of one FIFO place for the fill of such
   -- an exempt allocation.
   SPILL: true;
@@ -698,18 +698,22 @@ ruleset b: bank_t do
     settle();
   endrule;
 
-  -- the spilled activate's DRFM request covers every activate of its row so
-  -- far, and its count stays as it was
-  rule "crowded bank spills its head"
+  -- a crowded bank refused the credit still takes its head: a hit or a merge
+  -- owes no record and is counted, and a miss without an entry is spilled.
+  -- The spilled activate's DRFM request covers every activate of its row so
+  -- far, and its count stays as it was.
+  rule "crowded bank without credit takes its head"
     SPILL & fifo_settled() & operation[b] = IDLE
     & buffer_count[b] >= BUFFER_CROWDED
     & !stops_updates(b)
-    & !(update_credit(b) & free_entries() >= FREE_FOR_UPDATE)
+    & !update_credit(b)
     & grants(1)
     & !(STARVED_MARK & starved)
   ==>
+  var line: line_t;
   begin
     note_grant();
+    line := buffer[b][0];
     for i: 0..BUFFER_DEPTH - 2 do
       if i + 1 < buffer_count[b] then
         buffer[b][i] := buffer[b][i + 1];
@@ -717,7 +721,25 @@ ruleset b: bank_t do
     endfor;
     buffer_count[b] := buffer_count[b] - 1;
     undefine buffer[b][buffer_count[b]];
-    occupancy := occupancy + 1;
+
+    if ways[b].valid & ways[b].line = line then
+      ghost_count_activate(line);
+      if ways[b].data = THRESHOLD - 1 then
+        ways[b].data := 0;
+        occupancy := occupancy + 1;
+        raise(line);
+      else
+        ways[b].data := ways[b].data + 1;
+      endif;
+      ways[b].dirty := true;
+    elsif has_entry(line) then
+      assert takes_merges(entry_for(line)) "update misses a line that is being installed";
+      if count_pending(entry_for(line)) then
+        occupancy := occupancy + 1;
+      endif;
+    else
+      occupancy := occupancy + 1;
+    endif;
     settle();
   endrule;
 
