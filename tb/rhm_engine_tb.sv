@@ -70,6 +70,8 @@ module rhm_engine_tb;
   longint       rise_cycle = 0;
   longint       fill_base = 0;
   longint       wb_base = 0;
+  longint       spills_before = 0;
+  longint       spills_part = 0;
 
   string        test_name = "workload";
   int unsigned  seed = 1;
@@ -283,9 +285,11 @@ module rhm_engine_tb;
 
   task automatic conclude();
     if (intake_probed)
-      $display("intake FIFO peak %0d and %0d of %0d, input buffer peak %0d %0d %0d %0d of %0d",
+      $display("intake FIFO peak %0d and %0d of %0d, input buffer peak %0d %0d %0d %0d of %0d, %0d spills",
                probe_intake_peak[0], probe_intake_peak[1], rhm_pkg::INTAKE_DEPTH, probe_buffer_peak[0],
-               probe_buffer_peak[1], probe_buffer_peak[2], probe_buffer_peak[3], rhm_pkg::BUFFER_DEPTH + 1);
+               probe_buffer_peak[1], probe_buffer_peak[2], probe_buffer_peak[3], rhm_pkg::BUFFER_DEPTH + 1,
+               spills_before + spills_part);
+    $display("spills in this run: %0d by SPILL_COUNT0 and SPILL_COUNT1", spills_before + spills_part);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -466,6 +470,8 @@ module rhm_engine_tb;
     core_rst_n <= 1'b0;
     ready_known = 1'b0;
     hold_low_expected = 1'b0;
+    spills_before += spills_part;
+    spills_part = 0;
     reset_shadow();
     u_sched0.flush();
     u_sched1.flush();
@@ -573,11 +579,11 @@ module rhm_engine_tb;
   endtask
 
   task automatic check_statistics();
-    logic [31:0] value[0:10];
-    logic [15:0] addrs[0:10];
+    logic [31:0] value[0:12];
+    logic [15:0] addrs[0:12];
     longint      hold_cycles;
     addrs = '{ACT_COUNT0, ACT_COUNT1, DRFM_COUNT0, DRFM_COUNT1, HIT_COUNT, MISS_COUNT, MERGE_COUNT,
-              FILL_COUNT, WB_COUNT, HOLD_CYCLES0, HOLD_CYCLES1};
+              FILL_COUNT, WB_COUNT, HOLD_CYCLES0, HOLD_CYCLES1, SPILL_COUNT0, SPILL_COUNT1};
     /* verilator unroll_disable */
     foreach (addrs[index])
       read_register(addrs[index], value[index]);
@@ -594,9 +600,14 @@ module rhm_engine_tb;
       fail($sformatf("FILL_COUNT reads %0d, fill requests accepted %0d", value[7], u_ctrl.fills_accepted - fill_base));
     if (value[8] != 32'(u_ctrl.writebacks_accepted - wb_base))
       fail($sformatf("WB_COUNT reads %0d, writebacks accepted %0d", value[8], u_ctrl.writebacks_accepted - wb_base));
-    if (value[4] + value[5] + value[6] != value[0] + value[1])
-      fail($sformatf("HIT %0d + MISS %0d + MERGE %0d differs from ACT_COUNT0 + ACT_COUNT1 = %0d",
-                     value[4], value[5], value[6], value[0] + value[1]));
+    if (value[4] + value[5] + value[6] + value[11] + value[12] != value[0] + value[1])
+      fail($sformatf("HIT %0d + MISS %0d + MERGE %0d + SPILL0 %0d + SPILL1 %0d differs from ACT_COUNT0 + ACT_COUNT1 = %0d",
+                     value[4], value[5], value[6], value[11], value[12], value[0] + value[1]));
+    if (value[11] + value[12] != 0 && !u_board.holds_met)
+      fail($sformatf("SPILL_COUNT0/1 read %0d and %0d, but act0_hold and act1_hold were never high together since the engine was ready",
+                     value[11], value[12]));
+    u_board.spill_register = '{value[11], value[12]};
+    spills_part = value[11] + value[12];
     if (value[5] != value[7])
       fail($sformatf("MISS_COUNT %0d differs from FILL_COUNT %0d with no fill outstanding", value[5], value[7]));
     // hold falls one cycle after ready rises, and the bench counts from the first cycle with hold low
@@ -606,9 +617,9 @@ module rhm_engine_tb;
         fail($sformatf("HOLD_CYCLES%0d reads %0d, act%0d_hold was high in %0d cycles while ready",
                        sub, value[9 + sub], sub, hold_cycles));
     end
-    $display("statistics: act %0d %0d, drfm %0d %0d, hit %0d, miss %0d, merge %0d, fill %0d, wb %0d, hold %0d %0d",
-             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8],
-             value[9], value[10]);
+    $display("statistics: act %0d %0d, drfm %0d %0d, hit %0d, miss %0d, merge %0d, spill %0d %0d, fill %0d, wb %0d, hold %0d %0d",
+             value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[11], value[12], value[7],
+             value[8], value[9], value[10]);
   endtask
 
   bit flushed_at_end = 0;
@@ -677,16 +688,18 @@ module rhm_engine_tb;
 
   function automatic string register_name(logic [15:0] addr);
     case ({addr[15:2], 2'b00})
-      ACT_COUNT0:  return "ACT_COUNT0";
-      ACT_COUNT1:  return "ACT_COUNT1";
-      DRFM_COUNT0: return "DRFM_COUNT0";
-      DRFM_COUNT1: return "DRFM_COUNT1";
-      HIT_COUNT:   return "HIT_COUNT";
-      MISS_COUNT:  return "MISS_COUNT";
-      MERGE_COUNT: return "MERGE_COUNT";
-      FILL_COUNT:  return "FILL_COUNT";
-      WB_COUNT:    return "WB_COUNT";
-      default:     return $sformatf("register %h", addr);
+      ACT_COUNT0:   return "ACT_COUNT0";
+      ACT_COUNT1:   return "ACT_COUNT1";
+      DRFM_COUNT0:  return "DRFM_COUNT0";
+      DRFM_COUNT1:  return "DRFM_COUNT1";
+      HIT_COUNT:    return "HIT_COUNT";
+      MISS_COUNT:   return "MISS_COUNT";
+      MERGE_COUNT:  return "MERGE_COUNT";
+      FILL_COUNT:   return "FILL_COUNT";
+      WB_COUNT:     return "WB_COUNT";
+      SPILL_COUNT0: return "SPILL_COUNT0";
+      SPILL_COUNT1: return "SPILL_COUNT1";
+      default:      return $sformatf("register %h", addr);
     endcase
   endfunction
 
@@ -1689,6 +1702,8 @@ module rhm_engine_tb;
       steps.push_back(step(0, KEY + 16'(4 * index), 0, $sformatf("KEY[%0d]", index)));
     for (logic [15:0] addr = ACT_COUNT0; addr <= WB_COUNT; addr += 4)
       steps.push_back(step(0, addr, 0, register_name(addr)));
+    steps.push_back(step(0, SPILL_COUNT0, 0, "SPILL_COUNT0"));
+    steps.push_back(step(0, SPILL_COUNT1, 0, "SPILL_COUNT1"));
     run_steps(steps);
     for (logic [15:0] addr = HOLD_CYCLES0; addr <= HOLD_CYCLES1; addr += 4) begin
       read_register(addr, value);
@@ -1782,7 +1797,7 @@ module rhm_engine_tb;
     steps.push_back(step(0, 16'h001C, 0, "unlisted 001C"));
     steps.push_back(step(0, 16'h00FC, 0, "unlisted 00FC"));
     steps.push_back(step(0, 16'h0180, 0, "unlisted 0180"));
-    steps.push_back(step(0, 16'h022C, 0, "unlisted 022C"));
+    steps.push_back(step(0, 16'h0234, 0, "unlisted 0234"));
     steps.push_back(step(0, 16'h0300, 0, "unlisted 0300"));
     steps.push_back(step(0, 16'h1008, 0, "unlisted 1008"));
     steps.push_back(step(0, 16'h4100, 0, "unlisted 4100"));
@@ -1814,6 +1829,10 @@ module rhm_engine_tb;
     steps.push_back(step(0, ACT_COUNT0, 0, "ACT_COUNT0 after a write"));
     steps.push_back(step(1, WB_COUNT, 32'h0000_0055, ""));
     steps.push_back(step(0, WB_COUNT, 0, "WB_COUNT after a write"));
+    steps.push_back(step(1, SPILL_COUNT0, 32'h0000_0055, ""));
+    steps.push_back(step(0, SPILL_COUNT0, 0, "SPILL_COUNT0 after a write"));
+    steps.push_back(step(1, SPILL_COUNT1, 32'h0000_0055, ""));
+    steps.push_back(step(0, SPILL_COUNT1, 0, "SPILL_COUNT1 after a write"));
     for (int index = 0; index < 32; index++) begin
       key = 18'(draw(1 << 18));
       steps.push_back(step(1, KEY + 16'(4 * index), {14'h3FFF, key}, ""));
@@ -2435,7 +2454,7 @@ module rhm_engine_tb;
       if ((cycle - watched_response) % STARVE_PACE == STARVE_PACE / 2)
         push(0, rows[0]);
       @(posedge core_clk);
-      if (u_board.crossings.exists({1'b0, rows[0]}))
+      if (u_board.requests.exists({1'b0, rows[0]}))
         crossed = cycle;
     end
     if (crossed < 0) begin

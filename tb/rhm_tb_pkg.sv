@@ -20,6 +20,8 @@ package rhm_tb_pkg;
   localparam logic [15:0] WB_COUNT        = 16'h0220;
   localparam logic [15:0] HOLD_CYCLES0    = 16'h0224;
   localparam logic [15:0] HOLD_CYCLES1    = 16'h0228;
+  localparam logic [15:0] SPILL_COUNT0    = 16'h022C;
+  localparam logic [15:0] SPILL_COUNT1    = 16'h0230;
 
   localparam int RESET_CYCLES = 512;
   localparam int MAX_REPORTS = 20;

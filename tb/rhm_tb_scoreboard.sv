@@ -64,10 +64,23 @@ module rhm_tb_scoreboard (
     bit          admitted;
   } presented_t;
 
-  // per row: counted activates, preloaded stored count, requests issued
+  typedef enum {WAITING, SERVED, SPILLED} serve_t;
+
+  // counted activates of the ordered phases, each row's crossing activates marked
+  typedef struct {
+    logic [23:0] addr;
+    bit          crossing;
+    serve_t      state;
+  } ordered_t;
+
+  // per row: counted activates, preloaded stored count, requests issued, and the fewest of them
+  // that must be spills, raised whenever the row's activates cannot pay for its requests as crossings
   int           acts[row_t];
   int           preloads[row_t];
-  int           crossings[row_t];
+  int           requests[row_t];
+  int           spills[row_t];
+  int           exposed[row_t];
+  longint       first_seen[row_t];
   fill_record_t records[row_t][$];
   bit           lines[logic [33:0]];
   bit           places[logic [8:0]];
@@ -82,8 +95,7 @@ module rhm_tb_scoreboard (
   longint issue_times0[$];
   longint issue_times1[$];
   int     seen_epoch = 0;
-  logic [23:0] order0[$];
-  logic [23:0] order1[$];
+  ordered_t order_log[2][$];
   bit     was_valid[2] = '{0, 0};
   bit     was_ready[2] = '{0, 0};
 
@@ -95,6 +107,19 @@ module rhm_tb_scoreboard (
   longint     outside_lost[2] = '{0, 0};
   longint     matched[2] = '{0, 0};
   bit         probe_noted = 0;
+
+  // spills by subchannel: inferred, the range of rows dropped by a rebase, SPILL_COUNTN as last read
+  longint     spills_inferred[2] = '{0, 0};
+  longint     rebased_low[2] = '{0, 0};
+  longint     rebased_high[2] = '{0, 0};
+  longint     spill_register[2] = '{-1, -1};
+  bit         holds_met = 0;
+  longint     both_high_last = -1;
+  bit         early_spill_noted = 0;
+
+  // +hold_unseen hides the holds from the spill checks, for the bench's own failing case
+  bit         hold_unseen = 0;
+  initial hold_unseen = $test$plusargs("hold_unseen");
 
   function automatic int limit();
     return threshold == 0 ? 1 : int'(threshold);
@@ -108,18 +133,44 @@ module rhm_tb_scoreboard (
     return expected_total - issued_total;
   endfunction
 
+  function automatic int spills_of(row_t row);
+    return spills.exists(row) ? spills[row] : 0;
+  endfunction
+
+  function automatic int requests_of(row_t row);
+    return requests.exists(row) ? requests[row] : 0;
+  endfunction
+
+  // activates and stored counts that crossings may use
+  function automatic int kept(row_t row);
+    return total(row) - spills_of(row);
+  endfunction
+
   function automatic bit will_cross(logic sub, logic [23:0] addr);
-    return (total({sub, addr}) + 1) % limit() == 0;
+    return (kept({sub, addr}) + 1) % limit() == 0;
   endfunction
 
   function automatic int acts_of(logic sub, logic [23:0] addr);
     return acts.exists({sub, addr}) ? acts[{sub, addr}] : 0;
   endfunction
 
+  // counted activates of the row presented while both holds were high
+  function automatic int exposed_of(row_t row);
+    return exposed.exists(row) ? exposed[row] : 0;
+  endfunction
+
+  // An activate presented with the holds low may still wait in its bank's input buffer when both
+  // rise, and a spill takes the buffer's head. So a spill needs an activate of its row presented no
+  // later than a cycle with both holds high, not one presented in such a cycle.
+  function automatic bit may_spill(row_t row);
+    return first_seen.exists(row) && both_high_last >= 0 && first_seen[row] <= both_high_last;
+  endfunction
+
   task automatic clear();
     acts.delete();
     preloads.delete();
-    crossings.delete();
+    requests.delete();
+    spills.delete();
     records.delete();
     lines.delete();
     places.delete();
@@ -140,13 +191,31 @@ module rhm_tb_scoreboard (
     outside = '{0, 0};
     outside_lost = '{0, 0};
     matched = '{0, 0};
+    foreach (order_log[sub])
+      order_log[sub].delete();
+    exposed.delete();
+    first_seen.delete();
+    spills_inferred = '{0, 0};
+    rebased_low = '{0, 0};
+    rebased_high = '{0, 0};
+    spill_register = '{-1, -1};
+    holds_met = 0;
+    both_high_last = -1;
+    early_spill_noted = 0;
   endtask
 
   // every count is zero: start the books again under a new threshold
+  // The rows dropped here are not checked at the end, so their spills are kept as a range.
   task automatic rebase();
+    foreach (requests[row]) begin
+      rebased_low[row[24]] += spills_of(row);
+      if (may_spill(row))
+        rebased_high[row[24]] += requests[row] < acts_of(row[24], row[23:0]) ? requests[row] : acts_of(row[24], row[23:0]);
+    end
     acts.delete();
     preloads.delete();
-    crossings.delete();
+    requests.delete();
+    spills.delete();
     records.delete();
     expected_total = 0;
     issued_total = 0;
@@ -162,18 +231,23 @@ module rhm_tb_scoreboard (
     end
   endtask
 
-  task automatic count_activate(input logic sub, input logic [23:0] addr);
+  task automatic count_activate(input logic sub, input logic [23:0] addr, input bit both_held);
     row_t row;
     logic [21:0] line;
+    ordered_t    entry;
     row = {sub, addr};
     acts[row] = (acts.exists(row) ? acts[row] : 0) + 1;
-    if (total(row) % limit() == 0) begin
+    if (both_held)
+      exposed[row] = exposed_of(row) + 1;
+    if (!first_seen.exists(row))
+      first_seen[row] = cycle;
+    entry.addr = addr;
+    entry.crossing = kept(row) % limit() == 0;
+    entry.state = WAITING;
+    if (entry.crossing)
       expected_total++;
-      if (ordered && sub == 0)
-        order0.push_back(addr);
-      if (ordered && sub == 1)
-        order1.push_back(addr);
-    end
+    if (ordered)
+      order_log[sub].push_back(entry);
     line = line_id(sub, addr);
     lines[line_address(base, line)] = 1;
     places[place_of_line(line)] = 1;
@@ -262,9 +336,13 @@ module rhm_tb_scoreboard (
     end
   endtask
 
+  // The first request that the row's activates cannot pay for as a crossing is a spill. Spills and
+  // crossings look alike, so this is the fewest spills; the final check allows more where counts fit.
   task automatic issue(input logic sub, input logic [24:0] req);
-    row_t row;
+    row_t  row;
     drfm_t entry;
+    int    made;
+    int    spilled;
     row = {sub, req[23:0]};
     issued[sub]++;
     issued_total++;
@@ -272,29 +350,84 @@ module rhm_tb_scoreboard (
     entry.req = req;
     entry.cycle = cycle;
     drfm_log.push_back(entry);
-    crossings[row] = (crossings.exists(row) ? crossings[row] : 0) + 1;
-    if (!acts.exists(row) && !preloads.exists(row))
+    made = requests_of(row) + 1;
+    requests[row] = made;
+    spilled = 0;
+    if (!acts.exists(row) && !preloads.exists(row)) begin
       fail($sformatf("cycle %0d: request %h on drfm%0d for a row never activated", cycle, req, sub));
-    else if (longint'(crossings[row]) * limit() > total(row))
-      fail($sformatf("cycle %0d: request %h on drfm%0d is request %0d of a row with %0d activates, threshold %0d",
-                     cycle, req, sub, crossings[row], total(row), limit()));
-    if (ordered) begin
-      logic [23:0] next;
-      next = 24'hFFFFFF;
-      if (sub == 0 && order0.size() != 0)
-        next = order0.pop_front();
-      if (sub == 1 && order1.size() != 0)
-        next = order1.pop_front();
-      if (next != req[23:0])
-        fail($sformatf("cycle %0d: request %h on drfm%0d out of crossing order, expected %h", cycle, req, sub, next));
     end else begin
-      order0.delete();
-      order1.delete();
+      while ((made - spills_of(row)) * limit() + spills_of(row) > total(row) && spills_of(row) < made) begin
+        // the spill is one more request, and its activate may have been due to make a crossing
+        if (kept(row) > 0 && kept(row) % limit() == 0)
+          expected_total--;
+        expected_total++;
+        spills[row] = spills_of(row) + 1;
+        spilled++;
+      end
+      if (spills_of(row) > acts_of(sub, req[23:0]) || (made - spills_of(row)) * limit() + spills_of(row) > total(row))
+        fail($sformatf("cycle %0d: request %h on drfm%0d is request %0d of a row with %0d activates and %0d stored, threshold %0d: neither a crossing nor a spill",
+                       cycle, req, sub, made, acts_of(sub, req[23:0]), total(row) - acts_of(sub, req[23:0]), limit()));
+    end
+    spills_inferred[sub] += spilled;
+    if (spilled != 0 && !may_spill(row) && !early_spill_noted) begin
+      early_spill_noted = 1;
+      fail($sformatf("cycle %0d: request %h on drfm%0d is a spill of a row with no activate presented by the last cycle with both holds high",
+                     cycle, req, sub));
+    end
+    if (ordered) begin
+      check_order(sub, req, spilled);
+    end else begin
+      order_log[0].delete();
+      order_log[1].delete();
     end
     if (!all_bank_either && req[24] != all_bank)
       fail($sformatf("cycle %0d: request %h on drfm%0d has bit 24 = %0d, CONTROL.drfm_all_bank = %0d",
                      cycle, req, sub, req[24], all_bank));
     check_rate(sub);
+  endtask
+
+  // A crossing must be the next crossing activate presented. A spill leaves that order alone: it takes
+  // its row's earliest activate still waiting and moves each later crossing of the row on by one activate.
+  task automatic check_order(input logic sub, input logic [24:0] req, input int spilled);
+    int head;
+    int target;
+    int next;
+    head = -1;
+    foreach (order_log[sub][index])
+      if (head < 0 && order_log[sub][index].crossing && order_log[sub][index].state == WAITING)
+        head = index;
+    if (spilled == 0) begin
+      if (head < 0 || order_log[sub][head].addr != req[23:0])
+        fail($sformatf("cycle %0d: request %h on drfm%0d out of crossing order, expected %h", cycle, req, sub,
+                       head < 0 ? 24'hFFFFFF : order_log[sub][head].addr));
+      else
+        for (int index = 0; index < head; index++)
+          if (order_log[sub][index].addr == req[23:0] && order_log[sub][index].state == WAITING)
+            order_log[sub][index].state = SERVED;
+      if (head >= 0)
+        order_log[sub][head].state = SERVED;
+    end
+    repeat (spilled) begin
+      target = -1;
+      foreach (order_log[sub][index])
+        if (target < 0 && order_log[sub][index].addr == req[23:0] && order_log[sub][index].state == WAITING)
+          target = index;
+      // an activate presented before the ordered phase began
+      if (target < 0)
+        break;
+      for (int index = order_log[sub].size() - 1; index >= target; index--)
+        if (order_log[sub][index].addr == req[23:0] && order_log[sub][index].crossing) begin
+          order_log[sub][index].crossing = 0;
+          next = index + 1;
+          while (next < order_log[sub].size() && order_log[sub][next].addr != req[23:0])
+            next++;
+          if (next < order_log[sub].size())
+            order_log[sub][next].crossing = 1;
+        end
+      order_log[sub][target].state = SPILLED;
+    end
+    while (order_log[sub].size() != 0 && order_log[sub][0].state != WAITING)
+      void'(order_log[sub].pop_front());
   endtask
 
   task automatic record_fill(input logic [33:0] addr, input logic [127:0] data);
@@ -329,6 +462,10 @@ module rhm_tb_scoreboard (
     req = '{drfm0_req, drfm1_req};
     hold_run[0] = act0_hold ? hold_run[0] + 1 : 0;
     hold_run[1] = act1_hold ? hold_run[1] + 1 : 0;
+    if (tracking && core_rst_n && act0_hold && act1_hold && !hold_unseen) begin
+      holds_met = 1;
+      both_high_last = cycle;
+    end
     if (!core_rst_n) begin
       was_valid = '{0, 0};
       was_ready = '{0, 0};
@@ -337,11 +474,11 @@ module rhm_tb_scoreboard (
         while (counted_records[sub].size() != 0)
           match_counted(sub[0], counted_records[sub].pop_front());
       if (counting && act0_valid) begin
-        count_activate(1'b0, act0_addr);
+        count_activate(1'b0, act0_addr, act0_hold && act1_hold && !hold_unseen);
         present(1'b0, act0_addr, act0_engine);
       end
       if (counting && act1_valid) begin
-        count_activate(1'b1, act1_addr);
+        count_activate(1'b1, act1_addr, act0_hold && act1_hold && !hold_unseen);
         present(1'b1, act1_addr, act1_engine);
       end
       for (int sub = 0; sub < 2; sub++) begin
@@ -364,6 +501,8 @@ module rhm_tb_scoreboard (
   // activates of the row from those still unserved at the previous response to the next response.
   // An activate joins a fill's pending count when its bank serves it, which a stalled bank can
   // delay past the response of the line's previous fill.
+  // Each row must fit some number of spills, from those inferred to as many as its requests and
+  // activates allow, and each SPILL_COUNTN within the sums of the fewest and the most that fit.
   task automatic final_check(input bit flushed, input logic [127:0] dram[logic [33:0]], input bit owned[logic [33:0]]);
     bit          rows[row_t];
     int          losses[$];
@@ -371,27 +510,39 @@ module rhm_tb_scoreboard (
     int          sum;
     int          count;
     int          have;
-    int          requests;
+    int          made;
+    int          most;
+    int          left;
+    int          low;
+    int          high;
     int          previous;
     int          next;
+    longint      spill_low[2];
+    longint      spill_high[2];
+    int          early_rows;
+    int          early_spills;
     logic        sub;
     logic [23:0] addr;
     logic [33:0] line_addr;
     bit          known;
-    bit          ok;
+    bit          fits;
     int          checked;
     checked = 0;
+    early_rows = 0;
+    early_spills = 0;
+    spill_low = rebased_low;
+    spill_high = rebased_high;
     foreach (acts[row])
       rows[row] = 1;
     foreach (preloads[row])
       rows[row] = 1;
-    foreach (crossings[row])
+    foreach (requests[row])
       rows[row] = 1;
     foreach (rows[row]) begin
       sub = row[24];
       addr = row[23:0];
       have = total(row);
-      requests = crossings.exists(row) ? crossings[row] : 0;
+      made = requests_of(row);
       losses.delete();
       if (records.exists(row)) begin
         for (int index = 0; index < records[row].size(); index++) begin
@@ -417,23 +568,45 @@ module rhm_tb_scoreboard (
       count = 0;
       if (known && dram.exists(line_addr))
         count = int'(dram[line_addr][16 * counter_of(addr) +: 16]);
-      ok = 0;
+
+      // spills take activates only, of rows with an activate waiting while both holds were high
+      most = made < acts_of(sub, addr) ? made : acts_of(sub, addr);
+      if (!may_spill(row))
+        most = 0;
+      low = -1;
+      high = -1;
       for (int lost = 0; lost <= sum; lost++)
-        if (reach[lost] != 0 && have - lost >= 0) begin
-          if (known && count < limit() && have - lost - requests * limit() == count)
-            ok = 1;
-          if (!known && (have - lost) / limit() == requests)
-            ok = 1;
-        end
-      if (!ok) begin
+        if (reach[lost] != 0)
+          for (int spilled = spills_of(row); spilled <= most; spilled++) begin
+            left = have - lost - spilled;
+            fits = 0;
+            if (left >= 0 && known && count < limit() && left - (made - spilled) * limit() == count)
+              fits = 1;
+            if (left >= 0 && !known && left / limit() == made - spilled)
+              fits = 1;
+            if (fits && (low < 0 || spilled < low))
+              low = spilled;
+            if (fits && spilled > high)
+              high = spilled;
+          end
+      if (low < 0) begin
         string detail;
         detail = "";
         if (known)
           detail = $sformatf(", count %0d in DRAM", count);
         if (sum != 0)
           detail = {detail, $sformatf(", stored counts up to %0d may have been replaced", sum)};
+        if (spills_of(row) != 0)
+          detail = {detail, $sformatf(", at least %0d of the requests spills", spills_of(row))};
         fail($sformatf("row %h of subchannel %0d: %0d activates and stored counts, %0d requests, threshold %0d%s",
-                       addr, sub, have, requests, limit(), detail));
+                       addr, sub, have, made, limit(), detail));
+      end else begin
+        spill_low[sub] += low;
+        spill_high[sub] += high;
+        if (low > 0 && exposed_of(row) == 0) begin
+          early_rows++;
+          early_spills += low;
+        end
       end
       checked++;
     end
@@ -442,6 +615,25 @@ module rhm_tb_scoreboard (
                issued[1]);
     else
       $display("scoreboard: %0d rows checked, %0d and %0d requests", checked, issued[0], issued[1]);
+
+    if (early_rows != 0)
+      $display("spills: %0d rows with %0d or more spills had no activate presented while both holds were high",
+               early_rows, early_spills);
+    for (int index = 0; index < 2; index++) begin
+      if (spill_register[index] < 0)
+        $display("spills on subchannel %0d: %0d inferred from the requests, %0d to %0d fit the counts, SPILL_COUNT%0d not read",
+                 index, spills_inferred[index], spill_low[index], spill_high[index], index);
+      else
+        $display("spills on subchannel %0d: %0d inferred from the requests, %0d to %0d fit the counts, SPILL_COUNT%0d %0d",
+                 index, spills_inferred[index], spill_low[index], spill_high[index], index, spill_register[index]);
+      if (spill_low[index] != spill_high[index])
+        $display("note: some requests of subchannel %0d fit as either a spill or a crossing, so SPILL_COUNT%0d is checked against a range",
+                 index, index);
+      if (spill_register[index] >= 0 && (spill_register[index] < spill_low[index] ||
+                                         spill_register[index] > spill_high[index]))
+        fail($sformatf("SPILL_COUNT%0d reads %0d, the requests and counts of subchannel %0d allow %0d to %0d spills",
+                       index, spill_register[index], index, spill_low[index], spill_high[index]));
+    end
   endtask
 
 endmodule
