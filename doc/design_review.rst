@@ -184,14 +184,156 @@ as it then stood, before any fix.
        FIFO place, so the DR-11 fix deadlocks (bench from cycle 18,321 with
        fills of 60 to 80 cycles; the hold model overflows the intake FIFO).
      - high
-     - Open. Three rule changes in the model deadlock or overflow, and a
-       count of records shows that no rule on the cache path closes the
-       cycle while engine activates keep missing (model document, Open
-       findings), so the bound needs an architecture change. Two forms that count the counter
-       region's rows in a store off the cache path were built on a branch
-       and reviewed afresh. The first covered 1/64 of the counter region.
-       The second shares one count among the same row of all 32 banks and
-       rests on 8 KB rows and on a scheduler duty for all-bank requests that
-       the interface does not state. Neither is merged.
-     - ``test=hold_victim,hold_engine_misses`` (fails, listed in
-       ``signoff/pending``); ``make model-hold`` (fails)
+     - No allocation without the fill credit. A crowded bank refused the
+       credit starts a restricted update of its head: a hit or merge is
+       counted, and a miss without an entry is spilled, sent as a DRFM
+       request of its own row with the count left as it was. The intake
+       FIFO is the window plus the credit, 20 records. Two earlier forms
+       that counted the counter region's rows in a store of their own were
+       dropped: one covered 1/64 of the region, and the other rested on 8
+       KB rows, a scheduler duty for all-bank requests and about 49% more
+       cells.
+     - ``test=hold_victim,hold_engine_misses``; hold model (``make model``,
+       engine activates on any line); ``make model-counterexamples``
+       (``crowded_exempt``)
+
+Review of the spill
+-------------------
+
+The restricted update and its spill changed the architecture, so the
+statement of work and the changed plan went to one more reviewer who had no
+part in them. The review was of a first form, in which a crowded bank spilled
+its head after 512 cycles refused for want of entries or credit. Its findings
+and what followed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Misses only on one subchannel, fills answered in 200 cycles. Five
+       misses allocate, the bank becomes crowded with the FIFO empty, and the
+       engine activates of the five fills and five writebacks then wait in
+       the FIFO behind it. With every entry free the credit count is 10, so
+       no update starts and only a spill after 512 cycles ends the stop,
+       in every hold episode of a miss-heavy phase.
+     - high
+     - The restricted update above replaced the wait. A crowded bank refused
+       the credit goes on counting hits and merges at once and spills only
+       misses without an entry, so FIFO records that hold the credit drain
+       through it.
+     - hold model; ``test=workload`` (no stall, but see DR-20)
+   * - DR-16
+     - Rate limit 1 in 3,120 cycles. Installs of subchannel 0 wait for queue
+       room and hold five entries, and a bank crowded by subchannel 1's hits
+       spills them after 512 cycles, so spurious requests go to ``drfm1``.
+     - medium
+     - No wait and no spill for want of entries. A crowded bank with the
+       credit waits for entries, which return because with the credit
+       available a writeback always finds its FIFO place.
+     - hold model
+   * - DR-17
+     - Three lines share one set, and the DRAM row of each holds its own
+       counter. With the scheduler stopped, each eviction's writeback opens a
+       row whose counter misses on the evicted line and fetches it again,
+       without end. No bank is crowded, so nothing spills, and the model's
+       stuck-state test does not see a livelock.
+     - low
+     - None in the block. No count is lost and the loop is paced by the fill
+       latency. The interface does not place the counter region, and its
+       text no longer says that spills bound every engine activate, only
+       those waiting in the intake buffers.
+     - none; listed as a known weakness
+   * - DR-18
+     - A bench cannot predict spills or attribute them to a row. One spill
+       count serves both subchannels, a row with 8 activates at threshold 4
+       gives 2 requests with 0 or 1 spilled, and the claim that the spilled
+       activate is the row's earliest not yet served fails when a later
+       activate merges at X.
+     - medium
+     - ``SPILL_COUNT0`` and ``SPILL_COUNT1``. The interface states when spills
+       can happen (only while both holds are high) and a per-row check with a
+       spilled count ``k`` per row that the final count decides.
+     - bench scoreboard (spill checks)
+   * - DR-19
+     - The plan cited a hold-model run with the spill that the model document
+       did not yet hold, and still worked the miss throughput at 16 entries.
+     - low
+     - The model document records the run. The miss throughput is worked at
+       8 entries, where the credit limits it to about 0.19 misses a cycle.
+     - ``make model``
+
+The restricted update then went to a second reviewer with the statement of
+work and the plan as changed. The findings and what followed are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-20
+     - Misses to distinct lines of one bank from one subchannel, fills
+       answered in 26 cycles, reset rate settings (4 requests in 3,120
+       cycles). About four fills owe 8 records, hold rises, the window brings
+       3 records into the FIFO and the count passes 8. The crowded bank then
+       spills each miss at its head until the FIFO empties, and after about
+       16 spills the queue holds its hold level, so the subchannel runs for
+       roughly 100 to 200 cycles in each window (an estimate from the plan).
+     - high
+     - Open. The credit counts window records and the 2 of each update at C,
+       so a crowded bank is refused the credit in ordinary miss-heavy
+       traffic. Spilling only when the records in the FIFOs are what hold
+       the credit still spills in this case, because the records of the
+       fills in flight turn into FIFO records and do not leave while the
+       bank is crowded. A credit that leaves the window's records out once
+       the response window has passed, with the FIFO and start limit sized
+       per subchannel, was worked out but not built or modelled.
+     - ``test=workload`` miss phase: 72 spills and 136 requests, against 64
+       requests before the change, at the bench's short rate window (miss
+       throughput 23% of peak, 22% before)
+   * - DR-21
+     - A row's only activate is presented while both holds are low, waits in
+       a bank that becomes crowded, and is spilled after both holds rise. The
+       interface said such a row could have no spill.
+     - medium
+     - The interface now says that an activate presented in cycle ``p`` can
+       be spilled only if both holds are high at or after ``p``, and that a
+       row's count is seen only in written-back lines. The bench checks that
+       rule.
+     - bench scoreboard (spill checks); ``spill_hold_unseen`` bad case
+   * - DR-22
+     - An install raises five crossings at U and hands them over one a
+       cycle. Another bank's crossing raised a cycle later is handed over
+       between them, so requests did not leave in the order raised, and bit
+       24 was said to be taken when raised but is taken at hand-over.
+     - low
+     - The interface gives hand-over order, free across rows and in order
+       within a row, and takes bit 24 at hand-over.
+     - ``test=rate``, ``test=review_cases``
+   * - DR-23
+     - The last FIFO record moves on in cycle t-1, and an engine activate in
+       cycle t is written to the FIFO with hold low. Hold rises in t+1,
+       which the interface's list of hold conditions did not say.
+     - low
+     - The interface now says that hold is high while the intake buffer
+       holds any activate, including one that arrived in the cycle after
+       its last record left.
+     - ``test=engine_activates``
+   * - DR-24
+     - With a rate limit of 0 and six requests queued, an install that needs
+       eight places sets the starved mark, its subchannel's updates stop,
+       and a shared bank keeps both holds high until the limit is raised.
+     - low
+     - The interface states this, and that the engine drains only while the
+       scheduler accepts DRFM requests and the controller accepts fill
+       requests.
+     - none; a condition of use

@@ -80,8 +80,8 @@ activate is ignored and is not counted anywhere.
 * occupancy plus reservations of subchannel N's mitigation queue is 12 or more,
 * the input buffer of any counter bank holds 24 or more activates (this raises
   the hold of both subchannels),
-* the subchannel's intake buffer holds an activate that arrived while hold
-  was high,
+* the subchannel's intake buffer holds an activate (an activate presented
+  in the cycle after the buffer's last record left also waits there),
 * the core is in reset, or the engine is not ready after a core reset.
 
 ``actN_hold`` falls one cycle after ``STATUS.ready`` rises. No activate that
@@ -113,14 +113,22 @@ DRFM ports
 Once ``drfmN_valid`` is high, it and ``drfmN_req`` stay unchanged until the
 request is accepted. Every crossing and every spilled activate of
 subchannel N leads to exactly one request on ``drfmN`` (see Counting below). Bit 24 is taken from
-``CONTROL.drfm_all_bank`` when the crossing is raised.
+``CONTROL.drfm_all_bank`` when the crossing or spill is handed over.
 
 Rate limit. A request is *issued* in the cycle in which it first appears on
 ``drfmN_req`` with valid high. In any window of ``RATE_WINDOW`` consecutive
 cycles, at most ``RATE_LIMIT`` requests are issued on each subchannel. A
 ``RATE_LIMIT`` of 0 holds all requests back, and values above 4 act as 4.
-Requests leave each queue in the order in which their crossings and spills
-were raised. Those raised in the same cycle leave in an order that is free.
+While requests are held back, an install that needs more queue places than
+are free stops the updates of its subchannel, and through a shared counter
+bank both ``actN_hold`` can stay high until requests leave again. The
+engine drains only while the scheduler accepts DRFM requests and the
+controller accepts fill requests.
+Requests leave each queue in the order in which the counter banks hand
+their crossings and spills over. A bank hands over one a cycle, so the
+crossings that one install raises together leave over several cycles, and
+another bank's may leave between them. The order of requests of different
+rows is therefore free, and requests of one row leave in the order raised.
 
 Latency. With the engine warm (the line is cached), an empty queue, the rate
 limit open, ``actN_hold`` low and ``drfmN_ready`` high, an activate presented in cycle 0 whose
@@ -456,8 +464,10 @@ its own. Spilling such activates while the intake buffers are short of room
 keeps the engine activates waiting there bounded. A bank's input buffer
 reaches 28 records only after both ``actN_hold`` have risen, so a spill
 happens only while both holds are high, and an engine whose holds stay low
-never spills. Spills are otherwise rare: they need the intake buffers to
-hold the engine activates of several fills and writebacks at once.
+never spills. The activate it takes may have been presented earlier and
+waited in the bank. Spills do happen in ordinary miss-heavy traffic once
+hold has risen, because the records that the window brings into the intake
+buffers also count against the credit.
 
 For a bench this means the following. Take, for each row, the number of
 activates counted since the DRAM counter region was cleared, less those
@@ -469,11 +479,12 @@ raised at a fill comes later than the activate that made the count, by up to
 the fill latency. The DRFM address of every crossing is the address of its
 row, which is the same for every activate of one counter while the keys are
 fixed. A row's requests are its crossings plus its spilled activates. A
-bench can check this as follows. For each row there is a number ``k`` of
-spilled activates, zero for a row with no activate presented while both
-holds were high, such that the row's requests are ``k`` plus the crossings
-of its other counted activates, and its final count is that of those other
-activates. The ``k`` of a subchannel's rows add up to its ``SPILL_COUNTN``.
+bench can check this as follows. An activate presented in cycle ``p`` can be
+spilled only if both holds are high in some cycle at or after ``p``. For
+each row there is a number ``k`` of spilled activates, zero for a row with
+no such activate, such that the row's requests are ``k`` plus the crossings
+of its other counted activates, and its count, where a written-back line
+shows it, is that of those other activates. The ``k`` of a subchannel's rows add up to its ``SPILL_COUNTN``.
 Which of a row's activates was spilled does not matter, because they share
 the row's address and its count. With a threshold of 1 a spill cannot be
 told from a crossing.

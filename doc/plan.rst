@@ -480,9 +480,12 @@ the miss and one for the install, so at miss fraction ``m`` a bank needs
 ``1 / (1 + m)`` of its peak. Activates that merge into a fill in flight cost
 no start. Fills in flight are bounded by ``HAZARD_ENTRIES``. With a fill
 latency of ``L`` cycles, at most ``HAZARD_ENTRIES / L`` misses are served
-each cycle, which is 0.6 at 16 entries and 26 cycles, above the 0.5 misses
-per cycle that one subchannel can present. At the longest latency of 256
-cycles it falls to 0.06, and hold then paces the scheduler.
+each cycle, which is 0.31 at 8 entries and 26 cycles. The fill credit binds
+first: an update starts only with at most 8 records owed, and each miss owes
+2 until its fill is answered, so about 5 fills are in flight with no
+writeback owed, or 0.19 misses a cycle at 26 cycles. Both lie below the 0.5
+misses per cycle that one subchannel can present, so hold paces a miss-heavy
+scheduler. At the longest latency of 256 cycles the rate falls to 0.02.
 
 Port budgets. Every data port has a register next to its pin, so the block's
 share of a port path is the pin-to-register or register-to-pin wire and
