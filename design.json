@@ -73,7 +73,8 @@
       "+test=random +seed=1 +seeds=3",
       "+test=engine_activates",
       "+test=review_cases",
-      "+test=hold_victim,hold_engine_misses"
+      "+test=hold_victim,hold_engine_misses",
+      "+test=entries_held"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2796,6 +2796,96 @@ module rhm_engine_tb;
     write_register(RATE_LIMIT, 4);
   endtask
 
+  // Five hazard entries held while the fill credit still admits updates: two installs of subchannel 0
+  // that the closed rate keeps out of the queue owe 1 record each, and three fills of subchannel 1 held
+  // by the controller owe 2 each. That is 8 records owed and three entries free, so only the free-entry
+  // rule keeps the next misses of subchannel 1 from starting.
+  task automatic test_entries_held();
+    logic [23:0] rows[2];
+    logic [31:0] misses;
+    logic [31:0] fills;
+    longint      fills_before;
+    longint      hold_before[2];
+    longint      release_cycle;
+    start();
+    configure(random_keys(), 34'h0_0A00_0000, 2, 8, 4, 2'b01);
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 4; bank++)
+      build_pool(0, bank, 2, 4, draw(60), 1);
+    warm_pools();
+
+    // ten requests queued leave no room below 12 for an install's three places
+    write_register(RATE_LIMIT, 0);
+    queue_to(10);
+    if (u_board.pending() != 10 || drfm0_valid)
+      fail($sformatf("bench: %0d requests queued on subchannel 0, ten expected", u_board.pending()));
+    hold_before = '{u_protocol.hold_high[0], u_protocol.hold_high[1]};
+
+    // misses of subchannel 0 in counter banks 0 and 1, answered together, starve in their install slots
+    u_ctrl.hold_fills();
+    /* verilator unroll_disable */
+    for (int bank = 0; bank < 2; bank++) begin
+      push(0, row_in(random_line(0, bank, draw(128), 60), draw(8)));
+      cycles(8);
+    end
+    for (int waited = 0; waited < 100 && u_ctrl.held() < 2; waited++)
+      @(posedge core_clk);
+    u_ctrl.release_fills(0);
+    for (int waited = 0; waited < 100 && u_ctrl.busy() != 0; waited++)
+      @(posedge core_clk);
+    cycles(20);
+    if (u_ctrl.busy() != 0)
+      fail($sformatf("bench: %0d fills of subchannel 0 still unanswered", u_ctrl.busy()));
+
+    // misses of subchannel 1 in banks 2 and 3 take three more entries, their fills held
+    u_ctrl.hold_fills();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 3; index++) begin
+      push(1, row_in(random_line(1, 2 + index % 2, draw(128), 61 + index % 2), draw(8)));
+      cycles(8);
+    end
+    for (int waited = 0; waited < 100 && u_ctrl.held() < 3; waited++)
+      @(posedge core_clk);
+    if (u_ctrl.held() != 3)
+      fail($sformatf("bench: %0d fills of subchannel 1 held, three expected", u_ctrl.held()));
+
+    // one miss to each bank without an install waiting
+    fills_before = u_ctrl.fills_accepted;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 2; index++) begin
+      rows[index] = row_in(random_line(1, 2 + index, draw(128), 63), draw(8));
+      push(1, rows[index]);
+      cycles(2);
+    end
+    cycles(40);
+    read_register(MISS_COUNT, misses);
+    read_register(FILL_COUNT, fills);
+    $display("entries held: MISS_COUNT %0d, FILL_COUNT %0d, %0d fills held, %0d requests queued, act0_hold high %0d and act1_hold %0d cycles since the queue reached 10",
+             misses, fills, u_ctrl.held(), u_board.pending(), u_protocol.hold_high[0] - hold_before[0],
+             u_protocol.hold_high[1] - hold_before[1]);
+    $display("entries held: 2 starved installs and 3 held fills owe 8 records with 3 entries free, %0d fill requests for rows %h and %h",
+             u_ctrl.fills_accepted - fills_before, rows[0], rows[1]);
+    if (u_ctrl.fills_accepted != fills_before)
+      fail($sformatf("%0d fill requests of subchannel 1 with five hazard entries held and three free: an update started without four free entries",
+                     u_ctrl.fills_accepted - fills_before));
+    if (misses != fills || fills != 32'(u_ctrl.fills_accepted - fill_base))
+      fail($sformatf("MISS_COUNT %0d and FILL_COUNT %0d with %0d fill requests accepted and none waiting", misses, fills,
+                     u_ctrl.fills_accepted - fill_base));
+    // an install of subchannel 0 granted its places would bring the sum to 13 and raise act0_hold
+    if (u_protocol.hold_high[0] != hold_before[0])
+      fail("act0_hold high with 10 requests queued and the installs of subchannel 0 short of room");
+
+    // the fills of subchannel 1 free their entries, then the rate drains subchannel 0
+    u_ctrl.release_fills(0);
+    release_cycle = cycle;
+    for (int waited = 0; waited < 200 && u_ctrl.fills_accepted - fills_before < 2; waited++)
+      @(posedge core_clk);
+    $display("entries held: %0d of the 2 waiting misses requested their fills within %0d cycles of the release",
+             u_ctrl.fills_accepted - fills_before, cycle - release_cycle);
+    write_register(RATE_LIMIT, 4);
+    settle();
+  endtask
+
   task automatic seed_draws();
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
@@ -2861,6 +2951,7 @@ module rhm_engine_tb;
       "hold_victim": test_hold_victim();
       "hold_engine_misses": test_hold_engine_misses();
       "hold_ignored": test_hold_ignored();
+      "entries_held": test_entries_held();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
