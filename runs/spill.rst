@@ -1,0 +1,93 @@
+Spilled activates
+=================
+
+These runs decided how the engine bounds its own activates (design review
+rows DR-14 to DR-24). Until them the frozen RTL deadlocked when engine
+activates missed in a crowded counter bank, and the hold model overflowed
+the intake FIFO. The RTL change is the reason the freeze was opened: a
+failing bench run (``test=hold_victim,hold_engine_misses``) and a failing
+protocol model (``make model``, ``hold``).
+
+Cause
+-----
+
+A crowded bank started updates without the fill credit, so that the intake
+FIFOs, which wait for it, could drain. Each such update that missed took an
+entry whose fill and victim brought two more engine activates, which could
+miss in the same bank again. No FIFO depth bounds that, and no rule on the
+cache path closes the cycle without a path that takes a record and
+allocates nothing (model document, Engine activates that miss).
+
+First form
+----------
+
+97dc4a2 and 99bafdd let a crowded bank that had been refused every update
+for 512 cycles spill its head: the record leaves as a DRFM request of its
+own row and is not counted. No update started without the credit, and the
+intake FIFO shrank from 28 to 20 records, the response window plus the
+credit. The hold model passed with engine activates free to miss
+(1,883,232 states), and with the old scoreboard the bench failed only in
+the two runs that spill (``engine_activates`` and
+``hold_victim,hold_engine_misses``). A fresh review (DR-15 to DR-19) showed
+that the credit is often held by FIFO records waiting behind the crowded
+bank itself, so ordinary miss-heavy traffic would stall for 512 cycles in
+every hold episode and then spill.
+
+Second form
+-----------
+
+697d4e6 replaced the wait. A crowded bank refused the credit starts a
+restricted update of its head at once: a hit or merge is counted, and a miss
+with no entry is spilled. ``SPILL_COUNT0`` and ``SPILL_COUNT1`` count the
+spills of each subchannel. The hold model and every counterexample pass
+(``make model-hold``, ``make model-counterexamples``), and so do the other
+three models.
+
+The scoreboard infers spills from requests that a row's activates cannot pay
+for as crossings (0b99e0d). Every bench run passes with the intake probe
+(``make bench-probe``):
+
+::
+
+    ok   +test=workload: intake FIFO peak 2 and 2 of 20, input buffer peak 29 29 28 28 of 33, 72 spills
+    ok   +test=random +seed=1 +seeds=3: intake FIFO peak 1 and 1 of 20, input buffer peak 13 27 29 29 of 33, 42 spills
+    ok   +test=engine_activates: intake FIFO peak 2 and 2 of 20, input buffer peak 29 0 0 0 of 33, 213 spills
+    ok   +test=hold_victim,hold_engine_misses: intake FIFO peak 3 and 3 of 20, input buffer peak 29 0 0 0 of 33, 270 spills
+
+The other eight runs spill nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (8628720)
+     - After (0b99e0d)
+   * - ``hold`` model, engine activates on any line
+     - intake FIFO overflow
+     - no error, 1,883,232 states
+   * - ``test=hold_engine_misses``
+     - deadlock from cycle 18,321
+     - passes, 947 engine activates, no deadlock
+   * - Intake FIFO
+     - 28 records
+     - 20 records
+   * - Workload miss phase
+     - 22% of peak, 32 and 32 requests
+     - 23% of peak, 67 and 69 requests, 72 of them spills
+   * - Split-bank and same-bank hit rates
+     - 100% and 53%
+     - 100% and 53%
+   * - ``signoff run --only lock,design,bench,mutants,coverage``
+     - bench and mutants open on the deadlock
+     - bench passes; mutants 29 of 30 and 18 of 20 in control; coverage
+       100% of lines and 99.66% of branches
+
+The workload's rate window is short, so its miss phase does not show what
+the second reviewer found (DR-20): at the reset rate settings the spills of
+a miss-heavy phase can fill the mitigation queue and, by an estimate worked
+from the plan's rules, cut such a subchannel to 100 to 200 cycles of each
+3,120. No bench run measures that, and it stays open.
+
+Mutant 101 (the free-entry condition of an update stuck at true) survived
+the draw, because a crowded bank no longer starts an update without the
+credit, and the credit usually binds before the entries do.
