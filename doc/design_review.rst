@@ -296,7 +296,7 @@ work and the plan as changed. The findings and what followed are below.
        fills in flight turn into FIFO records and do not leave while the
        bank is crowded. A credit that leaves the window's records out once
        the response window has passed, with the FIFO and start limit sized
-       per subchannel, was worked out but not built or modelled.
+       per subchannel, is the next step. It was not built or modelled.
      - ``test=workload`` miss phase: 72 spills and 136 requests, against 64
        requests before the change, at the bench's short rate window (miss
        throughput 23% of peak, 22% before)
