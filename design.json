@@ -72,9 +72,8 @@
       "+test=rate",
       "+test=random +seed=1 +seeds=3",
       "+test=engine_activates",
-      "+test=review_cases",
-      "+test=hold_victim,hold_engine_misses",
-      "+test=entries_held"
+      "+test=review_cases,entries_held",
+      "+test=hold_victim,hold_engine_misses"
     ]
   },
   "spec": "doc/plan.rst",
