@@ -225,8 +225,14 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   # Setup is repaired to a margin that covers the new wiring. With every net
   # routed again, run release_rebuild went from +10.7 ps after repair to
   # -14.1 ps after routing, so the margin is 30 ps.
+  # Rebuffering a net from its global route stopped the round in run
+  # spill_release (RSZ-0074, a route that reached 1 of 10 pins), so the
+  # repair is made again without new buffers when that happens.
   if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
-    repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
+      utl::warn FLW 1011 "Setup repair stopped ($message), repaired again without buffering."
+      repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    }
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   report_violations repaired
