@@ -225,13 +225,17 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   # Setup is repaired to a margin that covers the new wiring. With every net
   # routed again, run release_rebuild went from +10.7 ps after repair to
   # -14.1 ps after routing, so the margin is 30 ps.
-  # Rebuffering a net from its global route stopped the round in run
-  # spill_release (RSZ-0074, a route that reached 1 of 10 pins), so the
-  # repair is made again without new buffers when that happens.
+  # Rebuffering and cloning build trees from the global routes, and in run
+  # spill_release both stopped the round on one net whose route reached 1 of
+  # its 10 pins (RSZ-0074). The repair is then made again by sizing, Vt and
+  # pin swaps only, and what it has repaired is kept if that stops too.
   if {[worst max] < $::env(ECO_SETUP_MARGIN)} {
     if {[catch {repair_timing -setup -skip_last_gasp -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
-      utl::warn FLW 1011 "Setup repair stopped ($message), repaired again without buffering."
-      repair_timing -setup -skip_last_gasp -skip_buffering -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+      utl::warn FLW 1011 "Setup repair stopped ($message), repaired again without buffering or cloning."
+      if {[catch {repair_timing -setup -skip_last_gasp -skip_buffering -skip_gate_cloning -repair_tns 100 \
+            -setup_margin $::env(ECO_SETUP_MARGIN)} message]} {
+        utl::warn FLW 1012 "Setup repair stopped again ($message) at [format %.1f [worst max]] ps."
+      }
     }
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

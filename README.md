@@ -44,10 +44,10 @@ names another.
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
-| Intake bound | no activate lost, no crossing dropped | miss: the engine-miss run deadlocks, and the hold model overflows the intake FIFO | bench and `make model-hold`, 056c97b |
+| Intake bound | no activate lost, no crossing dropped | every bench run passes with the intake probe, the engine-miss run included (270 spills, no deadlock); the hold model passes with engine activates free to miss | `runs/spill.rst`, 758a832 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `pin_openings`, 86b9c63 |
 | Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
-| Protocol models | no error, under 5 minutes each | `hold` fails (intake FIFO overflow); the others pass | `make model`, 056c97b |
+| Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
 | Skew and insertion | port budgets from the mean arrival | core_clk skew 109.1 ps at SS; insertion 268.4 to 377.5 ps at SS; scheduler port registers -6.6 to +23.5 ps from the mean; SRAMs 54 to 65 ps ahead of their input registers (`make clock-skew`) | `pin_openings`, 86b9c63 |
 | Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 0.00 um on M1 to M5 (0.19 um in `trunk_keepouts`, 6.98 um in `release_rebuild`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
 | Hand-off views | built and checked against the database | every check passes (`make views-check`); report excerpts in `runs/handoff_reports.rst` | same |
