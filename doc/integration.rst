@@ -304,7 +304,7 @@ Requirements on the neighbours
    * - Channel scheduler, hold response
      - While ``actN_hold`` has been high since cycle ``h``, from cycle ``h + 6`` only engine activates are presented, at most one for each fill accepted and not yet answered and one for a writeback presented and not yet accepted. Every margin of the engine rests on this response time of at most 6 cycles.
    * - Channel scheduler, DRFM
-     - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 9 cycles assumes ready high. While ready stays low the queue fills and raises hold at 12 entries.
+     - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 9 cycles assumes ready high. While ready stays low the queue fills and raises hold at 12 entries. While both holds are high some requests are spills, for rows that have not crossed (interface document, Counting), so the request rate under miss-heavy traffic can exceed the crossing rate.
    * - Controller data path, fills
      - Every accepted fill request gets exactly one response with its address, within 256 cycles of acceptance, held until accepted. Responses may return in any order.
    * - Controller data path, ordering

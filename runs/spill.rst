@@ -91,3 +91,37 @@ from the plan's rules, cut such a subchannel to 100 to 200 cycles of each
 Mutant 101 (the free-entry condition of an update stuck at true) survived
 the draw, because a crowded bank no longer starts an update without the
 credit, and the credit usually binds before the entries do.
+
+Physical build
+--------------
+
+Run ``spill_release`` is ``make gds`` and then ``make signoff`` with
+``NUM_CORES=12 FLOW_CPUS=0-11`` from a clean checkout of 697d4e6 (flow and
+constraints as in release 1.2) with an empty build cache, on a faster
+machine than that of ``pin_openings``. The testbench, pending list and ECO
+script were brought to later commits before ``make signoff``, which left
+the database up to detailed routing as built. SRAM figures rest on the
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+     - Time
+   * - Synthesis
+     - 72,745 cells (73,026 in release 1.2), the intake FIFOs 8 records
+       shorter each
+     - 4 min
+   * - Global placement
+     - 51.7% of the core L (52.0% in release 1.2), within the 3-point
+       tolerance of the floorplan check
+     - 3 min
+   * - Global route
+     - 847,490 um, 0 overflow; setup -2.8 ps at SS (+1.3 ps in release 1.2),
+       hold +22.5 ps at SS and +10.0 ps at FF
+     - 36 min from synthesis
+   * - Detailed route
+     - eight passes, 37,022, 3,646, 2,379, 123, 15, 4, 4 and 0 markers;
+       688,474 um; peak 32.9 GB
+     - 73 min

@@ -45,8 +45,8 @@ names another.
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
 | Intake bound | no activate lost, no crossing dropped | every bench run passes with the intake probe, the engine-miss run included (270 spills, no deadlock); the hold model passes with engine activates free to miss | `runs/spill.rst`, 758a832 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.66% of branches (not `rhm_register_file.sv:182`) | `pin_openings`, 86b9c63 |
-| Mutants | 26 of 30, 14 of 20 in control | not drawn while a run fails; 29 of 30 and 19 of 20 at 02706f3 | same |
+| Coverage | 90% of lines and branches | 100% of lines (707), 99.66% of branches (not `rhm_register_file.sv:183`) | `signoff run --only lock,design,bench,mutants,coverage`, 7257e23 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors the two register-port mutants below (the free-entry survivor of 0b99e0d is caught by `test=entries_held`) | same |
 | Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
 | Skew and insertion | port budgets from the mean arrival | core_clk skew 109.1 ps at SS; insertion 268.4 to 377.5 ps at SS; scheduler port registers -6.6 to +23.5 ps from the mean; SRAMs 54 to 65 ps ahead of their input registers (`make clock-skew`) | `pin_openings`, 86b9c63 |
 | Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 0.00 um on M1 to M5 (0.19 um in `trunk_keepouts`, 6.98 um in `release_rebuild`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
@@ -96,18 +96,21 @@ open at the SRAM pins (`flow/trunk_keepouts.tcl`).
 
 Open:
 
-- The frozen RTL deadlocks when engine activates miss in a crowded bank
-  (`hold-model`): the bench run, its gate-level runs and the mutant draw fail
-  on it, and so do the release bars. The intake FIFO bound needs an
-  architecture change in which the engine tells the counter region's own
-  rows from others (design review row DR-14). Two candidates that count
-  those rows in a store off the cache path passed the models, the bench,
-  coverage and mutants, and each failed its fresh review: the first
-  covered 1/64 of the counter region; the second shares one count among
-  the same row of all 32 banks and sends its crossings as all-bank
-  refreshes, which rests on 8 KB rows and on a scheduler duty that the
-  interface does not state, and grows the design to 108,605 synthesized
-  cells, outside the outline goal. Neither is in the repository.
+- Spills in ordinary miss-heavy traffic (design review row DR-20). The
+  engine-miss deadlock of the earlier RTL is fixed by the restricted update
+  and its spill (`runs/spill.rst`): a crowded bank refused the fill credit
+  counts hits and merges and sends a miss without an entry as a DRFM request
+  of its own row. The credit also counts the window's records, so a
+  crowded bank is refused it in ordinary miss-heavy traffic too. The
+  workload's miss phase spills 72 activates (136 requests against 64
+  before), and at the reset rate settings a reviewer's estimate from the
+  plan is that spills can fill the mitigation queue and hold such a
+  subchannel to 100 to 200 cycles of each 3,120. No bench run measures
+  that. A credit that leaves the window's records out after the response
+  window is the next step and was not built.
+- The spill RTL has been built to a routed database once (run
+  `spill_release`); its ECO round and sign-off are recorded there.
+  Release 1.2 (below) is of the earlier RTL.
 - The ECO round routes every net again from its guides: starting from the
   routed wiring, the router stopped on a pin of an untouched net
   (DRT-1231), and with unchanged wiring held it crashes writing access
@@ -116,7 +119,12 @@ Open:
 
 Known weaknesses: two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
-port sequence shows them. The clock gates lead their registers by 82 to 143 ps
+port sequence shows them. With the scheduler stopped, a counter region laid
+out so that a line's own DRAM row has its counter on a line of the same set
+can keep the engine fetching and writing back without end (DR-17); no count
+is lost, and the hold model's stuck-state test does not look for such a
+loop. The bench's ordered-request checks expect crossing order across
+rows, which the interface now leaves free; every run meets them. The clock gates lead their registers by 82 to 143 ps
 at SS, which the gate-enable paths pay for. Clock-gate clock inputs
 behind the gate taps reached 98 ps at TT in run `clean_signoff` (a timing
 session with sign-off's parasitics); sign-off judges register clock pins
