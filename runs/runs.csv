@@ -76,3 +76,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,86b9c63,pin_openings,sign-off,81776,,,5.7,0,7.2,,,"release 1.2: SIGNOFF OPEN, 25 passed; open bench, mutants, gatesim; IR 1.78% VDD, 1.12% VSS; own checks 8 passed, rule targets all zero"
 2026-12-22,697d4e6,spill_release,global route,72745,19194,,-2.8,-4.1,10.0,0,,"spill RTL, intake FIFOs of 20; 847,490 um"
 2026-12-22,697d4e6,spill_release,route,,,,-7.4,,-0.5,,0,"eight passes to 0 markers, 73 min; 688,474 um; two ECO rounds stopped on RSZ-0074 in setup repair before 8e53d14"
+2026-12-22,8e53d14,spill_release,final,,19209,,22.3,0,2.4,,0,"ECO: setup repair stopped on RSZ-0074 and kept its repairs; 141 hold buffers; every net routed again, 0 markers; 688,592 um"

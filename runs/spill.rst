@@ -125,3 +125,26 @@ typical-only views and are estimates.
      - eight passes, 37,022, 3,646, 2,379, 123, 15, 4, 4 and 0 markers;
        688,474 um; peak 32.9 GB
      - 73 min
+   * - ECO round
+     - routed setup -7.4 ps at SS, hold -0.5 ps at FF, register clock slew
+       43.0 ps; no leaf driver split. In the first two tries the setup
+       repair stopped on one net whose global route reached 1 of its 10 pins
+       (``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+       '_105935_/Y' and net '_051124_'``), first in rebuffering and then in
+       gate cloning. 8e53d14 makes the repair again with sizing, Vt and pin
+       swaps only and keeps what it has repaired if that stops too, which
+       it did in the third try (FLW-1011, FLW-1012). Setup +27.1 ps and hold
+       +10.0 ps after repair, 141 hold buffers, 469 changed nets, every net
+       routed again in nine passes to 0 markers (36,937 in the first),
+       688,592 um
+     - 81 min
+   * - Final report
+     - setup +22.3 ps at SS, hold +24.1 ps at SS and +2.4 ps at FF, no slew
+       violation
+     - 9 min
+
+The cause of the broken route of net ``_051124_`` was not found. The setup
+repair that stopped had already taken setup from -7.4 ps to within the 30 ps
+margin on all but 29 endpoints, so the stops cost little here, but a
+database that needs buffers to close setup would not get them.
+
