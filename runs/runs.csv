@@ -77,3 +77,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,697d4e6,spill_release,global route,72745,19194,,-2.8,-4.1,10.0,0,,"spill RTL, intake FIFOs of 20; 847,490 um"
 2026-12-22,697d4e6,spill_release,route,,,,-7.4,,-0.5,,0,"eight passes to 0 markers, 73 min; 688,474 um; two ECO rounds stopped on RSZ-0074 in setup repair before 8e53d14"
 2026-12-22,8e53d14,spill_release,final,,19209,,22.3,0,2.4,,0,"ECO: setup repair stopped on RSZ-0074 and kept its repairs; 141 hold buffers; every net routed again, 0 markers; 688,592 um"
+2026-12-22,8e53d14,spill_release,sign-off,81277,,,23.5,0,2.4,,,"SIGNOFF FAIL on the stale gatesim pending row only, 27 passed; IR 1.78% VDD, 1.48% VSS; rule-targets 2.85 um trunk wire after the ECO"

@@ -148,3 +148,28 @@ repair that stopped had already taken setup from -7.4 ps to within the 30 ps
 margin on all but 29 endpoints, so the stops cost little here, but a
 database that needs buffers to close setup would not get them.
 
+
+Sign-off
+--------
+
+``signoff run --record`` on the final database (testbench and pending list
+of 7257e23), then the project's own checks:
+
+::
+
+    FAIL  gatesim      24 of 25 items passed, 618 s
+            fail pending/*/test=hold_victim,hold_engine_misses: nothing fails under the pending row rhm_engine:gatesim:*/test=hold_victim,hold_engine_misses: remove the row
+    PASS  slack        36 of 36 items passed, 854 s
+    PASS  drc          3 of 3 items passed, 1531 s
+    PASS  ir           2 of 2 items passed, 1544 s
+    SIGNOFF FAIL rhm_engine (not signed off): 27 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every gate-level run passed, the engine-miss run included; only the stale
+pending row failed, and it was removed after this run, which was not
+repeated. Setup +23.5 ps and hold +2.4 ps, IR drop 1.78% on VDD and 1.48%
+on VSS, power 50.8 mW (an estimate). Own checks: clock-skew, vt-mix
+(13.5% SLVT of 81,277 cells), scan-shift, reset-xcheck and floorplan-check
+pass; rule-targets fails with 2.85 um of trunk wire on M2 to M5 in
+``core_clk_trunk_2``, against 0.00 um on the detailed-route database of the
+same run, so the ECO round's reroute left it. views-check was not run,
+because the views were not built.

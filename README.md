@@ -10,36 +10,38 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. Release 1.2 is the database of run
-`pin_openings` (record `runs/pin_openings.rst`), `make signoff` from a clean
-checkout of 86b9c63 with an empty build cache (RTL of e555d0e, constraints
-of b2fd156). Its placement and clock tree rebuilt unchanged from those of
-releases 1.0 and 1.1. Release 1.2 is made under the fallback of the
-statement of work: the best routed database that rebuilds from the
-repository, with the misses below open. Sign-off gives SIGNOFF OPEN with 25
-checks passed and bench, mutants and gate-level simulation open on the
-engine-miss deadlock of the frozen RTL; the release bars, which allow
-nothing open, were run on release 1.1 and failed on those three only, and
-were not run on release 1.2. The project's own checks all pass, the three
-rule targets at zero. The figures below come from this run unless the table
-names another.
+The design is not signed off. The RTL now bounds the engine's own
+activates by spilling them from a crowded bank (`runs/spill.rst`, design
+review rows DR-14 to DR-24), which ends the engine-miss deadlock of the
+earlier frozen RTL. Run `spill_release` built it from a clean checkout of
+697d4e6 with an empty build cache (ECO script of 8e53d14, testbench and
+pending list of 7257e23). Its `signoff run` passed 27 checks, bench,
+mutants, coverage, slack, DRC, LVS and IR drop among them, and failed only
+on a pending row for the gate-level engine-miss run that no longer fails;
+the row is removed after that run, and the run was not repeated. The
+project's own checks pass except `rule-targets`: the ECO round's full
+reroute left 2.85 um of trunk wire below M6 (row `rule-clock-layers` in
+`signoff/pending`). The hand-off views were not rebuilt or checked for this
+database. Release 1.2 (run `pin_openings`, earlier RTL) remains the last
+release. Figures below come from `spill_release` unless the row names
+another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 52.0% at global placement, 52.8% legalized | `pin_openings`, 86b9c63 (`make floorplan-check` passes, bus order included) |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +5.7 ps, hold +7.2 ps (sign-off); `scan_en` timed in shift mode from the tester clock, +3.57 ns | same |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass; register clock slew at most 50.4 ps at TT (3 leaf drivers split in the ECO round) | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 71 min on 12 threads of a 2.0 GHz machine, peak 33.6 GB; ECO round routed every net again, six passes to 0 markers, 67 min in all; 697,710 um | same |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement (`make floorplan-check` passes) | `spill_release`, 697d4e6 |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +23.5 ps, hold +2.4 ps (sign-off) | same |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock slew 43.0 ps at SS after routing, no leaf driver split | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 73 min on 12 threads, peak 32.9 GB; ECO round routed every net again, nine passes to 0 markers, 81 min in all; 688,592 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
-| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.12% on VSS, every rail stack kept (4.23% on VDD in `release_build` with the rail stacks under the trunk removed) | same |
-| Power | reported | 51.0 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
-| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; 22 of 24 gate-level runs pass, the engine-miss run fails in both netlists as in RTL | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 73,026 synthesized by the flow (73,018 in sign-off's own synthesis), 81,776 in sign-off's placement count after the ECO (163 hold buffers added there; 12,738 hold buffers in the first build) | same |
+| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.48% on VSS | same |
+| Power | reported | 50.8 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
+| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; every gate-level run passes on both netlists, the engine-miss run included | same |
+| Cells | about 50,000 placed, corrected to about 70,000 | 72,745 synthesized by the flow (72,737 in sign-off's own synthesis), 81,277 after the ECO (141 hold buffers added there) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| SLVT share | at most 28% of cells | 12.5% (`make vt-mix`) | `pin_openings`, 86b9c63 |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | 32 chains, 31 of 482 or 483 flops and the `reg_clk` chain of 83; 484 shift cycles a pattern; shift passes through all (`make scan-shift`) | same |
+| SLVT share | at most 28% of cells | 13.5% (`make vt-mix`) | same |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | shift passes through every chain (`make scan-shift`); chain lengths as in `pin_openings` were not read again | same |
 | Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
@@ -48,9 +50,9 @@ names another.
 | Coverage | 90% of lines and branches | 100% of lines (707), 99.66% of branches (not `rhm_register_file.sv:183`) | `signoff run --only lock,design,bench,mutants,coverage`, 7257e23 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors the two register-port mutants below (the free-entry survivor of 0b99e0d is caught by `test=entries_held`) | same |
 | Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 109.1 ps at SS; insertion 268.4 to 377.5 ps at SS; scheduler port registers -6.6 to +23.5 ps from the mean; SRAMs 54 to 65 ps ahead of their input registers (`make clock-skew`) | `pin_openings`, 86b9c63 |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | trunk wire 0.00 um on M1 to M5 (0.19 um in `trunk_keepouts`, 6.98 um in `release_rebuild`, 231.7 um in `clock_trunk`); unpadded 0 of 26,953; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | every check passes (`make views-check`); report excerpts in `runs/handoff_reports.rst` | same |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 98.8 ps at SS; insertion 273.1 to 372.0 ps at SS; scheduler port registers -7.5 to +27.4 ps from the mean (`make clock-skew`) | same |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | miss: trunk wire 2.85 um in `core_clk_trunk_2` after the ECO round (0.00 um after detailed route, and 0.00 um in `pin_openings`); unpadded 0 of 27,104; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
+| Hand-off views | built and checked against the database | not rebuilt for `spill_release`; release 1.2's pass (`runs/handoff_reports.rst`) | `pin_openings`, 86b9c63 |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
@@ -108,9 +110,13 @@ Open:
   subchannel to 100 to 200 cycles of each 3,120. No bench run measures
   that. A credit that leaves the window's records out after the response
   window is the next step and was not built.
-- The spill RTL has been built to a routed database once (run
-  `spill_release`); its ECO round and sign-off are recorded there.
-  Release 1.2 (below) is of the earlier RTL.
+- Trunk wire below M6 after the ECO round (`rule-clock-layers`): 2.85 um
+  in `spill_release`. The ECO script sets no trunk keep-outs, so its full
+  reroute may leave such wire; applying them there has not run. The ECO's
+  setup repair also stopped twice on RSZ-0074 and kept what it had
+  repaired (`runs/spill.rst`).
+- Sign-off of `spill_release` was not repeated after the stale gate-level
+  pending row was removed, and its hand-off views were not built.
 - The ECO round routes every net again from its guides: starting from the
   routed wiring, the router stopped on a pin of an untouched net
   (DRT-1231), and with unchanged wiring held it crashes writing access
@@ -137,9 +143,9 @@ and M5 stays within the pin allowance. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, at 2cb3130, the records of
-release 1.2, in 17 min 12 s on the slower machine of that run (9 min 36 s
-at 59ba970 on the earlier one).
+clean clone with an empty HOME passed 9 steps, 0 failed, at 7257e23 in
+19 min 36 s while the ECO round ran beside it; later commits change the
+ECO script, which CI does not run, and documents.
 
 ## Layout of the repository
 
