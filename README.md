@@ -105,7 +105,7 @@ Open:
   of its own row. The credit also counts the window's records, so a
   crowded bank is refused it in ordinary miss-heavy traffic too. The
   workload's miss phase spills 72 activates (136 requests against 64
-  before), and at the reset rate settings a reviewer's estimate from the
+  before), and at the reset rate settings the review's estimate from the
   plan is that spills can fill the mitigation queue and hold such a
   subchannel to 100 to 200 cycles of each 3,120. No bench run measures
   that. A credit that leaves the window's records out after the response
