@@ -120,6 +120,86 @@ proc hold_net {net paths path shape} {
   return [list $net $wire $swire]
 }
 
+# The clock trunk as flow/tree.tcl builds it and the rule targets judge it:
+# each clock port's net and the nets below it through the trunk's repeaters,
+# down to the inputs of the taps, the clock-gate taps and the SRAM clock
+# buffers.
+proc trunk_nets {block} {
+  set trunk {}
+  set queue {}
+  foreach port {core_clk reg_clk} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      utl::error FLW 1017 "No clock port $port."
+    }
+    lappend queue [$bterm getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $trunk [$net getName]]} continue
+    dict set trunk [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![repeater [$inst getMaster]]} continue
+      if {[regexp {^(clock_tap_|clock_gate_tap_|clock_sram_|clkbuf|clkload)} [$inst getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $trunk]
+}
+
+proc repeater {master} {
+  if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    switch [$mterm getIoType] {
+      INPUT { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc reset_pin_access {block} {
+  set masters {}
+  set slots 0
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  foreach inst [$block getInsts] {
+    $inst setPinAccessIdx -1
+  }
+  set pins 0
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+        incr pins
+      }
+    }
+  }
+  # clearing the masters' pins frees their access points, so the block's list
+  # is read again afterwards and holds the port access points only
+  set ports 0
+  foreach access [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access
+    incr ports
+  }
+  utl::info FLW 1014 "Cleared the pin access of [dict size $masters] masters ($pins pins, $slots slots) and $ports port access points."
+}
+
 # clock slew
 # The kit limits the slew at register clock pins to 60 ps at TT, a corner
 # that the flow does not load. The leaf nets below the clock gates are
@@ -274,18 +354,27 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
 
   # held wiring
   # The router rejects route guides of special nets, so held nets lose theirs.
-  # On the second build the held round routed clean in 14 minutes and then
-  # stopped on signal 11 while writing the access points back
-  # (odb::dbITerm::setAccessPoint), so ECO_HOLD=0 routes with every net free.
+  # With ECO_HOLD=0 the clock trunk is held, if its pins are unchanged, and
+  # every other net is routed again from its guides. In run spill_release
+  # the ECO routed the trunk again with the rest: its M6 track ran beside a
+  # supply stack's M6 pad, the clean track that the detailed route stage had
+  # jogged to on M7 was taken by a signal net, and the router passed under
+  # the pad on M2 to M5 (2.85 um of trunk wire below M6, against 0.00 um on
+  # the routed database it started from). Held, the trunk keeps the wiring
+  # that the rule check passed. With ECO_HOLD=1 every unchanged net is held
+  # and the router works only where the changed nets run: on the spill RTL
+  # that round took 18 minutes and left two M2 shorts between a new cell's
+  # net and a held net, which the router cannot move, and a second round
+  # with those held nets freed stopped on their guides (DRT-0218).
+  set hold_names [expr {$::env(ECO_HOLD) ? {} : [trunk_nets $block]}]
   set held {}
-  if {$::env(ECO_HOLD)} {
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set shape [odb::new_dbWirePathShape]
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        lappend held [hold_net $net $paths $path $shape]
-      }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {$::env(ECO_HOLD) || [$net getName] in $hold_names} {
+      lappend held [hold_net $net $paths $path $shape]
     }
   }
   utl::info FLW 949 "Holding the wiring of [llength $held] unchanged nets."
@@ -293,30 +382,46 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   # free wiring
   # Starting from the routed wiring, the router's first repair pass stopped
   # in run release_rebuild on a pin of a net that the round had not touched
-  # (DRT-1231, no access point), in a session of its own too. Without held
-  # wiring every signal net is therefore routed again from its guides, as in
-  # the detailed route stage.
-  if {!$::env(ECO_HOLD)} {
-    set cleared 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
+  # (DRT-1231, no access point), in a session of its own too. Every net that
+  # is not held is therefore routed again from its guides, as in the detailed
+  # route stage.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
-    utl::info FLW 1010 "Cleared the wiring of $cleared further nets, to be routed from their guides."
   }
+  utl::info FLW 1010 "Cleared the wiring of $cleared further nets, to be routed from their guides."
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  # pin access
+  # The held round of the second build routed clean and then stopped on signal
+  # 11 in dbITerm::setAccessPoint while the router wrote its access points
+  # back. The database holds the detailed route stage's access points for
+  # most cells next to new and resized cells that have none, a mixed
+  # catalogue that is a known cause of that stop. Every cell's pin access is
+  # therefore cleared, and the router computes it again for all of them, as
+  # in the detailed route stage. So cleared, the held round of the spill RTL
+  # (80,714 held nets) wrote its access points back without a stop.
+  reset_pin_access $block
+
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  set file [open $report]
+  set eco_markers [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "eco router markers $eco_markers"
 
   foreach entry $held {
     lassign $entry net wire swire
     odb::dbSWire_destroy $swire
     $net clearSpecial
     $wire attach $net
+  }
+  if {$eco_markers > 0} {
+    utl::warn FLW 1016 "The ECO's routing left $eco_markers markers."
   }
   if {![design_is_routed]} {
     utl::error FLW 948 "The ECO left nets unrouted."

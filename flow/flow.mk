@@ -100,13 +100,14 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 
 # The ECO judges the routed database with extracted parasitics and repairs what
 # is left. With nothing to repair it passes the database on unchanged.
-# ECO_REPAIR=0 passes the routed database on unrepaired. With ECO_HOLD=1 the
-# unchanged nets are held as special wiring during the ECO's routing round,
-# so the router works only where the changed nets run; that round routed
-# clean and then crashed writing access points back, so the default routes
-# with every net routed again from its guides. Setup is repaired to
-# ECO_SETUP_MARGIN ps, which covers what rerouting and sign-off's extraction add,
-# and a clock driver whose sinks exceed ECO_CLOCK_SLEW ps at SS is upsized.
+# ECO_REPAIR=0 passes the routed database on unrepaired. By default the ECO's
+# routing round holds the clock trunk's wiring as special wiring and routes
+# every other net again from its guides. With ECO_HOLD=1 every unchanged net
+# is held, so the router works only where the changed nets run; on the spill
+# RTL that left two shorts against held nets (runs/eco_hold.rst), so it is not
+# the default. Setup is repaired to ECO_SETUP_MARGIN ps, which covers what
+# rerouting and sign-off's extraction add, and a clock leaf driver whose
+# registers exceed ECO_CLOCK_SLEW ps at SS is split.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_KEYS)/eco.key $(FLOW_RESULTS)/5_3_fillcell.odb
 ifeq ($(ECO_REPAIR),0)
