@@ -663,7 +663,13 @@ um beyond each side, except within 0.5 um of the trunk's own pins, and M4 is
 left open within 1 um of an SRAM pin's ends, where the pins are, so that the
 router takes a clean track or jogs on M7. The keep-outs are added after
 global routing, stay through the ECO round and are removed before the final
-database is written. The tree builder's nets below the taps, the
+database is written. They make a detour below M6 costly but do not forbid
+it: where the clean track that the router jogs to is taken by a signal net,
+the trunk can still pass under a pad on M2 to M5 beside the keep-out band.
+The ECO round therefore holds the trunk's wiring as fixed metal while it
+routes every other net again, so the trunk leaves the ECO as the detailed
+route stage drew it (run ``spill_release`` routed the trunk again in its ECO
+and came out with 2.85 um below M6; ``runs/eco_hold.rst``). The tree builder's nets below the taps, the
 clock-gate inputs among them, are local distribution: the global router gives
 them M6 and M7 as well, but the detailed router may leave short runs on lower
 layers near their pins, and ``make rule-targets`` reports their figure without

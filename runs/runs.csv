@@ -78,3 +78,6 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-22,697d4e6,spill_release,route,,,,-7.4,,-0.5,,0,"eight passes to 0 markers, 73 min; 688,474 um; two ECO rounds stopped on RSZ-0074 in setup repair before 8e53d14"
 2026-12-22,8e53d14,spill_release,final,,19209,,22.3,0,2.4,,0,"ECO: setup repair stopped on RSZ-0074 and kept its repairs; 141 hold buffers; every net routed again, 0 markers; 688,592 um"
 2026-12-22,8e53d14,spill_release,sign-off,81277,,,23.5,0,2.4,,,"SIGNOFF FAIL on the stale gatesim pending row only, 27 passed; IR 1.78% VDD, 1.48% VSS; rule-targets 2.85 um trunk wire after the ECO"
+2026-12-23,879f4f7-dirty,eco_hold,eco,,,,,,,,2,"ECO_HOLD=1 with pin access cleared: 80,714 nets held, 18 min, 2 M2 shorts against held nets; a second round with those nets freed stopped on DRT-0218"
+2026-12-23,83e0c72,trunk_hold,final,,,,21.1,0,2.4,,0,"spill_release databases to detailed route; ECO holds the 8 trunk nets and routes 80,706 again, 8 passes to 0 markers; trunk wire 0.00 um"
+2026-12-23,83e0c72,trunk_hold,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass, views built and checked"

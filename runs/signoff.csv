@@ -8,11 +8,11 @@ rhm_engine,core_area_um2,41637.7
 rhm_engine,die_area_um2,42525.5
 rhm_engine,excepted_endpoints,2928
 rhm_engine,exceptions,11
-rhm_engine,hold_slack_ns,0.002428
+rhm_engine,hold_slack_ns,0.002407
 rhm_engine,max_delays_ns,1.25
 rhm_engine,period_ns,1.25
-rhm_engine,power_mw,50.8285
-rhm_engine,setup_slack_ns,0.023522
+rhm_engine,power_mw,50.8294
+rhm_engine,setup_slack_ns,0.021128
 rhm_engine,synth_cells,72737
 rhm_engine,timed_endpoints,76682
-rhm_engine,wire_length_um,688593
+rhm_engine,wire_length_um,688634
