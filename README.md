@@ -10,30 +10,30 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-The design is not signed off. The RTL now bounds the engine's own
-activates by spilling them from a crowded bank (`runs/spill.rst`, design
-review rows DR-14 to DR-24), which ends the engine-miss deadlock of the
-earlier frozen RTL. Run `spill_release` built it from a clean checkout of
-697d4e6 with an empty build cache (ECO script of 8e53d14, testbench and
-pending list of 7257e23). Its `signoff run` passed 27 checks, bench,
-mutants, coverage, slack, DRC, LVS and IR drop among them, and failed only
-on a pending row for the gate-level engine-miss run that no longer fails;
-the row is removed after that run, and the run was not repeated. The
-project's own checks pass except `rule-targets`: the ECO round's full
-reroute left 2.85 um of trunk wire below M6 (row `rule-clock-layers` in
-`signoff/pending`). The hand-off views were not rebuilt or checked for this
-database. Release 1.2 (run `pin_openings`, earlier RTL) remains the last
-release. Figures below come from `spill_release` unless the row names
-another run.
+`rhm_engine` is signed off: run `trunk_hold` gives `SIGNOFF PASS
+rhm_engine: 28 passed` from `make signoff` at 83e0c72, and every one of the
+project's own checks passes, the three rule targets at zero, with the
+hand-off views built and checked (`runs/eco_hold.rst`). The RTL bounds the
+engine's own activates by spilling them from a crowded bank
+(`runs/spill.rst`, design review rows DR-14 to DR-24). `trunk_hold` starts
+from the databases of run `spill_release` up to detailed routing (a clean
+checkout of 697d4e6 with an empty build cache) and reruns the ECO round
+and everything after it at 83e0c72, where the ECO holds the clock trunk's
+wiring. `make signoff` was not run from a clean checkout in one go after
+that change; a clean checkout of the same flow rebuilt to global route gave
+the same database at every stage. The release bars (`signoff run
+--release`) were not run, and release 1.2 (run `pin_openings`, earlier RTL)
+remains the last release. Figures below come from `trunk_hold` unless the
+row names another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement (`make floorplan-check` passes) | `spill_release`, 697d4e6 |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +23.5 ps, hold +2.4 ps (sign-off) | same |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement, 52.4% on the placed database (`make floorplan-check` passes) | `spill_release`, 697d4e6; `trunk_hold`, 83e0c72 |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +21.1 ps, hold +2.4 ps (sign-off) | `trunk_hold`, 83e0c72 |
 | Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock slew 43.0 ps at SS after routing, no leaf driver split | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 73 min on 12 threads, peak 32.9 GB; ECO round routed every net again, nine passes to 0 markers, 81 min in all; 688,592 um | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 73 min on 12 threads, peak 32.9 GB (`spill_release`); ECO round held the 8 trunk nets and routed the other 80,706 again, eight passes to 0 markers, 73 min in all; 688,634 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
 | IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.48% on VSS | same |
 | Power | reported | 50.8 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
@@ -41,7 +41,7 @@ another run.
 | Cells | about 50,000 placed, corrected to about 70,000 | 72,745 synthesized by the flow (72,737 in sign-off's own synthesis), 81,277 after the ECO (141 hold buffers added there) | same |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
 | SLVT share | at most 28% of cells | 13.5% (`make vt-mix`) | same |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | shift passes through every chain (`make scan-shift`); chain lengths as in `pin_openings` were not read again | same |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | shift passes through every chain (`make scan-shift`); 32 chains (31 in `core_clk`, one in `reg_clk`) of 83 to 474 flops, 14,750 in all (`make floorplan-check`) | same |
 | Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
 | Split-bank hit rate | 100% of peak | 100% | same |
 | Same-bank hit rate | 50% of peak | 53% | same |
@@ -50,9 +50,9 @@ another run.
 | Coverage | 90% of lines and branches | 100% of lines (707), 99.66% of branches (not `rhm_register_file.sv:183`) | `signoff run --only lock,design,bench,mutants,coverage`, 7257e23 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors the two register-port mutants below (the free-entry survivor of 0b99e0d is caught by `test=entries_held`) | same |
 | Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 98.8 ps at SS; insertion 273.1 to 372.0 ps at SS; scheduler port registers -7.5 to +27.4 ps from the mean (`make clock-skew`) | same |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | miss: trunk wire 2.85 um in `core_clk_trunk_2` after the ECO round (0.00 um after detailed route, and 0.00 um in `pin_openings`); unpadded 0 of 27,104; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | not rebuilt for `spill_release`; release 1.2's pass (`runs/handoff_reports.rst`) | `pin_openings`, 86b9c63 |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 101.3 ps at SS; insertion 271.1 to 372.4 ps at SS; scheduler port registers -6.5 to +26.9 ps from the mean (`make clock-skew`) | same |
+| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | met: trunk wire 0.00 um in 0 of 8 trunk nets (2.85 um in `spill_release`, whose ECO routed the trunk again); unpadded 0 of 27,104; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
+| Hand-off views | built and checked against the database | built from the final database and checked: every view passes `make views-check` | `trunk_hold`, 83e0c72 |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
@@ -94,7 +94,9 @@ the hand-off views with their checks, and the project's own checks
 skew and insertion, the three rule targets and the views), each seen to
 fail on its bad cases. The clock trunk carries no wire below M6 beyond
 the pin stubs, with M4 and M5 kept closed along its guides and only M4
-open at the SRAM pins (`flow/trunk_keepouts.tcl`).
+open at the SRAM pins (`flow/trunk_keepouts.tcl`), and the ECO round holds
+its wiring as fixed metal while it routes every other net again
+(`flow/eco.tcl`).
 
 Open:
 
@@ -110,20 +112,21 @@ Open:
   subchannel to 100 to 200 cycles of each 3,120. No bench run measures
   that. A credit that leaves the window's records out after the response
   window is the next step and was not built.
-- Trunk wire below M6 after the ECO round (`rule-clock-layers`): 2.85 um
-  in `spill_release`. The ECO script sets no trunk keep-outs, so its full
-  reroute may leave such wire; applying them there has not run. The ECO's
-  setup repair also stopped twice on RSZ-0074 and kept what it had
-  repaired (`runs/spill.rst`).
-- Sign-off of `spill_release` was not repeated after the stale gate-level
-  pending row was removed, and its hand-off views were not built.
-- The ECO round routes every net again from its guides: starting from the
-  routed wiring, the router stopped on a pin of an untouched net
-  (DRT-1231), and with unchanged wiring held it crashes writing access
-  points back. The full reroute moves setup by up to 25 ps, which the
-  ECO's 30 ps setup margin covers.
+- A clean-checkout `make signoff` in one go at 83e0c72 or later has not
+  run: `trunk_hold` reused `spill_release`'s databases up to detailed
+  routing, and a clean rebuild of the same flow was carried to global
+  route only (the same database at every stage, `runs/eco_hold.rst`).
+- The ECO round routes every net but the trunk again from its guides
+  (63 min in the router). Holding every unchanged net (`ECO_HOLD=1`) routed
+  in 18 minutes with the pin access cleared first, but left two M2 shorts
+  against held nets, and freeing those nets stopped the router on their
+  guides (DRT-0218). The ECO's setup repair stops on RSZ-0074 for one net
+  whose guides in the routed database have a gap, and keeps what it has
+  repaired (+27.1 ps against its 30 ps margin).
+- The release bars (`signoff run --release`) have not run on this design,
+  and the integration notes still give the figures of release 1.0 to 1.2.
 
-Known weaknesses: two mutants survive in the register port's read-data
+Known weaknesses: hold at FF is met by +2.4 ps only, less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
 port sequence shows them. With the scheduler stopped, a counter region laid
 out so that a line's own DRAM row has its counter on a line of the same set
@@ -175,7 +178,7 @@ folder.
 | `make bench` | `signoff run signoff/rhm_engine.toml --only lock,design,bench` |
 | `make model` | the protocol models under rumur (`model-hold` runs the hold models alone, `model-counterexamples` shows the earlier rules failing) |
 | `make bench-probe`, `make bench-probe-bad` | the bench with a probe bound into the intake FIFOs and input buffers, which fails on any overflow, and its bad case |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds unchanged wiring during the ECO's routing instead of routing every net again) |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds every unchanged net's wiring during the ECO's routing, where the default holds the clock trunk's only) |
 | `make views` (`make handoff`), `make views-check`, `make views-check-bad` | the hand-off views into `build/flow/views`: GDS, netlist with and without supply pins, SPEF and Liberty at SS and FF, the LEF abstract with the reserved M7 tracks open, a stand-alone SDC for each mode and the extracted timing reports; each view checked against the database and netlist, and the spoiled copies that the checks must reject |
 | `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks, the view checks among them |
 | `make layout-picture` | a PNG of the final GDS's routing metals |
