@@ -146,9 +146,9 @@ and M5 stays within the pin allowance. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, at 68e59a6 in
-18 min 52 s (and at 7257e23 in 19 min 36 s); the commits after 68e59a6
-change only the README and the layout picture.
+clean clone with an empty HOME passed 9 steps, 0 failed, at ef3cf91 in
+20 min 54 s, beside a detailed route of 12 threads; the commits after it
+change only the README.
 
 ## Layout of the repository
 
