@@ -162,5 +162,7 @@ stage's database equals that of ``spill_release`` (the flow's sha1 prefix
 of the database: floorplan ``44f085054350af25eea7``, global placement
 ``4d108bfd5aba55bb1b37``, detailed placement ``734153b5edd4996e0c44``, clock
 tree ``b0da1e6184d390171dc7``, global route ``13dcaa7f441cec849b77``).
-Detailed routing of that checkout was not run; the detailed route stage
-takes 73 min and 33 GB, and could not run beside the ECO rounds above.
+Its detailed route (``make route``, the same settings) was run after
+``trunk_hold``: eight passes with the same marker counts (37,022 to 0), and
+the same routed database (``2c969f6088a0fc0e976c``). Its ECO round and what
+follows were not run.

@@ -20,7 +20,7 @@ from the databases of run `spill_release` up to detailed routing (a clean
 checkout of 697d4e6 with an empty build cache) and reruns the ECO round
 and everything after it at 83e0c72, where the ECO holds the clock trunk's
 wiring. `make signoff` was not run from a clean checkout in one go after
-that change; a clean checkout of the same flow rebuilt to global route gave
+that change; a clean checkout of the same flow rebuilt to detailed routing gave
 the same database at every stage. The release bars (`signoff run
 --release`) were not run, and release 1.2 (run `pin_openings`, earlier RTL)
 remains the last release. Figures below come from `trunk_hold` unless the
@@ -114,8 +114,8 @@ Open:
   window is the next step and was not built.
 - A clean-checkout `make signoff` in one go at 83e0c72 or later has not
   run: `trunk_hold` reused `spill_release`'s databases up to detailed
-  routing, and a clean rebuild of the same flow was carried to global
-  route only (the same database at every stage, `runs/eco_hold.rst`).
+  routing, and a clean rebuild of the same flow was carried to detailed
+  routing only (the same database at every stage, `runs/eco_hold.rst`).
 - The ECO round routes every net but the trunk again from its guides
   (63 min in the router). Holding every unchanged net (`ECO_HOLD=1`) routed
   in 18 minutes with the pin access cleared first, but left two M2 shorts
