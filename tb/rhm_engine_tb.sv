@@ -2886,6 +2886,272 @@ module rhm_engine_tb;
     settle();
   endtask
 
+  // misses under the reset rate settings
+
+  localparam int MISS_WINDOWS_MAX = 16;
+  localparam int MISS_FILL_LATENCY = 26;
+
+  int     miss_windows_run = 5;
+  bit     miss_watch = 0;
+  bit     miss_stop = 0;
+  longint miss_from = 0;
+  longint miss_last_issue = -1;
+  int     miss_acts[2][MISS_WINDOWS_MAX];
+  int     miss_engine[2][MISS_WINDOWS_MAX];
+  int     miss_hold[2][MISS_WINDOWS_MAX];
+  int     miss_issued[2][MISS_WINDOWS_MAX];
+  int     miss_first[2][MISS_WINDOWS_MAX];
+  int     miss_last[2][MISS_WINDOWS_MAX];
+  int     miss_rises[2][MISS_WINDOWS_MAX];
+  int     miss_fills[MISS_WINDOWS_MAX];
+  int     miss_writebacks[MISS_WINDOWS_MAX];
+  longint miss_spills[2][MISS_WINDOWS_MAX + 1];
+  longint miss_waiting[2][MISS_WINDOWS_MAX + 1];
+  longint fill_accepted_at[logic [33:0]];
+  int     fill_latency_low = -1;
+  int     fill_latency_high = -1;
+  longint fill_latency_sum = 0;
+  int     fill_answers = 0;
+  int     fill_late = 0;
+  int     fill_wait_cycles = 0;
+  bit     drfm_waiting[2] = '{0, 0};
+  logic   hold_before[2] = '{0, 0};
+  bit     response_waiting = 0;
+
+  // window counts and fill latency
+  always @(posedge core_clk) begin
+    logic   act[2];
+    logic   engine[2];
+    logic   hold[2];
+    logic   valid[2];
+    longint window;
+    longint index;
+    int     offset;
+    int     latency;
+    act = '{act0_valid, act1_valid};
+    engine = '{act0_engine, act1_engine};
+    hold = '{act0_hold, act1_hold};
+    valid = '{drfm0_valid, drfm1_valid};
+    window = longint'(window_value(window_shadow));
+    index = (cycle - miss_from) / window;
+    if (miss_watch && cycle >= miss_from && index < miss_windows_run) begin
+      offset = int'((cycle - miss_from) % window);
+      for (int sub = 0; sub < 2; sub++) begin
+        if (act[sub] && !engine[sub])
+          miss_acts[sub][index]++;
+        if (act[sub] && engine[sub])
+          miss_engine[sub][index]++;
+        if (hold[sub])
+          miss_hold[sub][index]++;
+        if (hold[sub] && !hold_before[sub])
+          miss_rises[sub][index]++;
+        if (valid[sub] && !drfm_waiting[sub]) begin
+          if (miss_issued[sub][index] == 0)
+            miss_first[sub][index] = offset;
+          miss_last[sub][index] = offset;
+          miss_issued[sub][index]++;
+        end
+      end
+      if (fill_req_valid && fill_req_ready)
+        miss_fills[index]++;
+      if (wb_valid && wb_ready)
+        miss_writebacks[index]++;
+    end
+
+    if (miss_watch) begin
+      if ((drfm0_valid && !drfm_waiting[0]) || (drfm1_valid && !drfm_waiting[1]))
+        miss_last_issue = cycle;
+      if (fill_req_valid && fill_req_ready)
+        fill_accepted_at[fill_req_addr] = cycle;
+      if (fill_rsp_valid && !response_waiting && fill_accepted_at.exists(fill_rsp_addr)) begin
+        latency = int'(cycle - fill_accepted_at[fill_rsp_addr]);
+        fill_accepted_at.delete(fill_rsp_addr);
+        if (fill_latency_low < 0 || latency < fill_latency_low)
+          fill_latency_low = latency;
+        if (latency > fill_latency_high)
+          fill_latency_high = latency;
+        if (latency != MISS_FILL_LATENCY)
+          fill_late++;
+        fill_latency_sum += latency;
+        fill_answers++;
+      end
+      if (fill_rsp_valid && !fill_rsp_ready)
+        fill_wait_cycles++;
+    end
+    drfm_waiting = '{drfm0_valid && !drfm0_ready, drfm1_valid && !drfm1_ready};
+    hold_before = hold;
+    response_waiting = fill_rsp_valid && !fill_rsp_ready;
+  end
+
+  // the index-th line is new, lies in counter_bank, and puts the row of its counter line on its own subchannel
+  function automatic logic [21:0] miss_line(logic sub, int counter_bank, int index);
+    logic [1:0] bank;
+    bank = {1'(index / 2048), 1'(counter_bank) ^ sub ^ base_shadow[0]};
+    return compose_line(sub, 1'(index / 128), 3'(index / 256), bank, 2'(counter_bank), 7'(index),
+                        6'(index / 4096));
+  endfunction
+
+  task automatic miss_stream(input logic sub, input int counter_bank);
+    int unsigned state;
+    int          index;
+    state = 32'h2C3D_4E5F + sub;
+    index = 0;
+    while (!miss_stop) begin
+      send(sub, row_in(miss_line(sub, counter_bank, index), pick(state, 8)));
+      index++;
+    end
+  endtask
+
+  // spills counted and those not yet issued, at a window's end
+  task automatic read_spills(input int boundary);
+    logic [31:0] value[2];
+    read_register(SPILL_COUNT0, value[0]);
+    read_register(SPILL_COUNT1, value[1]);
+    for (int sub = 0; sub < 2; sub++) begin
+      miss_spills[sub][boundary] = value[sub];
+      miss_waiting[sub][boundary] = value[sub] - u_board.spills_inferred[sub];
+    end
+  endtask
+
+  function automatic string miss_window_line(int index, logic sub, bit rows_closed);
+    return $sformatf("%0d activates accepted on subchannel %0d, act%0d_hold high %0d cycles (low %0d) in %0d rises, %0d requests issued on drfm%0d%s, %0d spills, %0d waiting at the end%s",
+                     miss_acts[sub][index], sub, sub, miss_hold[sub][index],
+                     window_value(window_shadow) - miss_hold[sub][index], miss_rises[sub][index],
+                     miss_issued[sub][index], sub,
+                     miss_issued[sub][index] == 0 ? "" :
+                     $sformatf(" in cycles %0d to %0d", miss_first[sub][index], miss_last[sub][index]),
+                     miss_spills[sub][index + 1] - miss_spills[sub][index], miss_waiting[sub][index + 1],
+                     rows_closed ? $sformatf(", %0d engine activates", miss_engine[sub][index]) : "");
+  endfunction
+
+  // subchannel 0 misses in counter bank 1, and with pair set subchannel 1 in counter bank 2
+  task automatic miss_windows(input bit pair, input bit rows_closed);
+    longint window;
+    longint totals[2][4];
+    string  name;
+    string  company;
+    window = longint'(window_value(window_shadow));
+    if (pair) begin
+      name = "miss_window_pair";
+      company = "beside subchannel 1";
+    end else begin
+      name = "miss_window";
+      company = "alone";
+    end
+    foreach (miss_acts[sub, index]) begin
+      miss_acts[sub][index] = 0;
+      miss_rises[sub][index] = 0;
+      miss_engine[sub][index] = 0;
+      miss_hold[sub][index] = 0;
+      miss_issued[sub][index] = 0;
+    end
+    foreach (miss_fills[index]) begin
+      miss_fills[index] = 0;
+      miss_writebacks[index] = 0;
+    end
+    fill_accepted_at.delete();
+    fill_latency_low = -1;
+    fill_latency_high = -1;
+    fill_latency_sum = 0;
+    fill_answers = 0;
+    fill_late = 0;
+    fill_wait_cycles = 0;
+    read_spills(0);
+
+    @(posedge core_clk);
+    miss_from = cycle + 1;
+    miss_last_issue = cycle;
+    miss_stop = 0;
+    miss_watch = 1;
+    fork
+      miss_stream(0, 1);
+      if (pair)
+        miss_stream(1, 2);
+      begin
+        /* verilator unroll_disable */
+        for (int index = 0; index < miss_windows_run; index++) begin
+          while (cycle < miss_from + (index + 1) * window)
+            @(posedge core_clk);
+          read_spills(index + 1);
+        end
+        miss_stop = 1;
+      end
+    join
+
+    // requests leave at most a window apart while any wait, so a window without one means the queues are empty
+    while (!(u_sched0.idle() && u_sched1.idle() && u_ctrl.busy() == 0 && cycle - miss_last_issue > window + 100) &&
+           cycle - miss_from < (miss_windows_run + 20) * window)
+      @(posedge core_clk);
+    miss_watch = 0;
+    if (cycle - miss_from >= (miss_windows_run + 20) * window)
+      fail($sformatf("%s: requests still leaving 20 windows after the misses stopped", name));
+
+    foreach (totals[sub, item])
+      totals[sub][item] = 0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < miss_windows_run; index++) begin
+      if (pair) begin
+        $display("pair window %0d: %s", index + 1, miss_window_line(index, 0, rows_closed));
+        $display("pair window %0d: %s, %0d fills, %0d writebacks", index + 1, miss_window_line(index, 1, rows_closed),
+                 miss_fills[index], miss_writebacks[index]);
+      end else begin
+        $display("miss window %0d: %s, act1_hold high %0d cycles, %0d fills, %0d writebacks", index + 1,
+                 miss_window_line(index, 0, rows_closed), miss_hold[1][index], miss_fills[index],
+                 miss_writebacks[index]);
+      end
+      for (int sub = 0; sub < 2; sub++) begin
+        totals[sub][0] += miss_acts[sub][index];
+        totals[sub][1] += miss_hold[sub][index];
+        totals[sub][2] += miss_issued[sub][index];
+        if (index != 0)
+          totals[sub][3] += miss_acts[sub][index];
+      end
+    end
+    $display("%s: fills answered %0d to %0d cycles after acceptance (mean %0d.%0d, %0d of %0d not at %0d), a response waited for fill_rsp_ready in %0d cycles",
+             name, fill_latency_low, fill_latency_high, fill_latency_sum / (fill_answers == 0 ? 1 : fill_answers),
+             (fill_latency_sum * 10 / (fill_answers == 0 ? 1 : fill_answers)) % 10, fill_late, fill_answers,
+             MISS_FILL_LATENCY, fill_wait_cycles);
+    for (int sub = 0; sub < (pair ? 2 : 1); sub++)
+      $display("%s: subchannel %0d %s, misses to new lines of counter bank %0d, fills answered in %0d cycles, RATE_WINDOW %0d and RATE_LIMIT %0d, over %0d windows: %0d activates accepted, act%0d_hold high in %0d of %0d cycles, %0d DRFM requests issued, %0d spills by SPILL_COUNT%0d, a mean of %0d activates accepted per window (%0d after the first window)",
+               name, sub, sub == 0 ? company : "beside subchannel 0", sub + 1, MISS_FILL_LATENCY, window,
+               limit_value(limit_shadow),
+               miss_windows_run, totals[sub][0], sub, totals[sub][1], miss_windows_run * window, totals[sub][2],
+               miss_spills[sub][miss_windows_run] - miss_spills[sub][0], sub, totals[sub][0] / miss_windows_run,
+               totals[sub][3] / (miss_windows_run - 1));
+  endtask
+
+  // +miss_rows_closed makes every fill and writeback wait for its engine activate, and +miss_windows=N
+  // measures N windows (2 to 16) instead of 5
+  task automatic test_miss_window();
+    bit rows_closed;
+    rows_closed = $test$plusargs("miss_rows_closed");
+    void'($value$plusargs("miss_windows=%d", miss_windows_run));
+    if (miss_windows_run < 2 || miss_windows_run > MISS_WINDOWS_MAX) begin
+      fail($sformatf("bench: +miss_windows=%0d outside 2 to %0d", miss_windows_run, MISS_WINDOWS_MAX));
+      miss_windows_run = 5;
+    end
+    start();
+    configure(random_keys(), 34'h0_0B00_0000, RESET_THRESHOLD, RESET_WINDOW, RESET_LIMIT, 2'b01);
+    u_ctrl.set_latency(MISS_FILL_LATENCY, MISS_FILL_LATENCY);
+    // an install can wait for queue places until the rate lets requests leave, and its response waits with it
+    u_ctrl.response_limit = 4 * window_value(window_shadow);
+    if (rows_closed) begin
+      place_region();
+      u_ctrl.close_rows(1, 0);
+    end
+    miss_windows(0, rows_closed);
+
+    check_part();
+    flushed_at_end = 0;
+    core_reset(8, 0);
+    wait_ready();
+    configure(random_keys(), 34'h0_0C00_0000, RESET_THRESHOLD, RESET_WINDOW, RESET_LIMIT, 2'b01);
+    if (rows_closed)
+      place_region();
+    miss_windows(1, rows_closed);
+    u_ctrl.close_rows(0, 0);
+  endtask
+
   task automatic seed_draws();
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
     if (random_state == 0)
@@ -2952,6 +3218,7 @@ module rhm_engine_tb;
       "hold_engine_misses": test_hold_engine_misses();
       "hold_ignored": test_hold_ignored();
       "entries_held": test_entries_held();
+      "miss_window": test_miss_window();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

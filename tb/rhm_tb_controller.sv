@@ -53,6 +53,7 @@ module rhm_tb_controller (
   int unsigned latency_max = 1;
   int unsigned req_ready_percent = 100;
   int unsigned wb_ready_percent = 100;
+  int unsigned response_limit = 1000;
   int unsigned random_state = 32'h0BAD_CAFE;
   longint      fills_accepted = 0;
   longint      writebacks_accepted = 0;
@@ -310,8 +311,8 @@ module rhm_tb_controller (
     foreach (outstanding[index])
       if (outstanding[index].held && cycle - outstanding[index].accepted > LATENCY_LIMIT - 6)
         fail($sformatf("bench: fill %h held past %0d cycles", outstanding[index].addr, LATENCY_LIMIT));
-    if (presenting && cycle - presented_since > 1000)
-      fail($sformatf("fill response %h not accepted for 1000 cycles", presented_addr));
+    if (presenting && cycle - presented_since > response_limit)
+      fail($sformatf("fill response %h not accepted for %0d cycles", presented_addr, response_limit));
 
     if (!presenting && rsp_gap) begin
       fill_rsp_valid <= 1'b0;
