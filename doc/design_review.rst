@@ -297,9 +297,18 @@ work and the plan as changed. The findings and what followed are below.
        bank is crowded. A credit that leaves the window's records out once
        the response window has passed, with the FIFO and start limit sized
        per subchannel, is the next step. It was not built or modelled.
+       Measured at the reset rate settings (``make miss-window``), one
+       subchannel missing alone in one bank never spills, accepts 355
+       activates a window and has its hold high 91% of the time, paced by
+       the hazard entries. With both subchannels missing in two banks,
+       subchannel 1 spills 29 activates in five windows, its queue stays at
+       10 requests behind the rate limit, and both subchannels fall from 243
+       to 32 activates a window (20 to 66 over 16 windows), with hold low 16
+       to 59 cycles of each 3,120. That is below the estimate above, because
+       of DR-25.
      - ``test=workload`` miss phase: 72 spills and 136 requests, against 64
        requests before the change, at the bench's short rate window (miss
-       throughput 23% of peak, 22% before)
+       throughput 23% of peak, 22% before); ``test=miss_window``
    * - DR-21
      - A row's only activate is presented while both holds are low, waits in
        a bank that becomes crowded, and is spilled after both holds rise. The
@@ -337,3 +346,31 @@ work and the plan as changed. The findings and what followed are below.
        scheduler accepts DRFM requests and the controller accepts fill
        requests.
      - none; a condition of use
+
+The bench run that measures DR-20 (``test=miss_window``) found one more
+case, which is not a reviewer's finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - Both subchannels miss, each in a bank of its own, at the reset rate
+       settings. Subchannel 1's spills fill its queue, and an install of
+       subchannel 1 waits in its bank's install slot for queue places that
+       free at the rate limit. The fill response port register cannot pass
+       its response on, so ``fill_rsp_ready`` stays low and subchannel 0's
+       fills wait too (up to 2,485 cycles). The interface named only
+       writeback room as a reason for ``fill_rsp_ready`` to stay low.
+     - high
+     - Open. The interface now says that an install waiting for queue
+       places holds ``fill_rsp_ready`` low, for as long as the rate limit
+       keeps the queue from draining. Giving each bank its own path from the
+       response port, so that one subchannel's starved install does not stop
+       the other's fills, was not built or modelled.
+     - ``test=miss_window``, second part

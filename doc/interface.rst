@@ -188,6 +188,11 @@ keep these rules:
   engine may hold ``fill_rsp_ready`` low while an install waits for room in
   its writeback buffer, so a controller that made writebacks wait for fill
   responses would deadlock with it.
+* An install also waits for places in its subchannel's mitigation queue, and
+  ``fill_rsp_ready`` stays low meanwhile for the responses of both
+  subchannels. The queue drains at the rate limit, so with a full queue a
+  response can wait several rate windows (2,485 cycles in the bench's
+  ``test=miss_window`` at the reset rate settings).
 * The data of a fill accepted after a writeback of the same address has been
   accepted is the written data.
 

@@ -3029,14 +3029,14 @@ module rhm_engine_tb;
     longint window;
     longint totals[2][4];
     string  name;
-    string  company;
+    string  pairing;
     window = longint'(window_value(window_shadow));
     if (pair) begin
       name = "miss_window_pair";
-      company = "beside subchannel 1";
+      pairing = "beside subchannel 1";
     end else begin
       name = "miss_window";
-      company = "alone";
+      pairing = "alone";
     end
     foreach (miss_acts[sub, index]) begin
       miss_acts[sub][index] = 0;
@@ -3113,7 +3113,7 @@ module rhm_engine_tb;
              MISS_FILL_LATENCY, fill_wait_cycles);
     for (int sub = 0; sub < (pair ? 2 : 1); sub++)
       $display("%s: subchannel %0d %s, misses to new lines of counter bank %0d, fills answered in %0d cycles, RATE_WINDOW %0d and RATE_LIMIT %0d, over %0d windows: %0d activates accepted, act%0d_hold high in %0d of %0d cycles, %0d DRFM requests issued, %0d spills by SPILL_COUNT%0d, a mean of %0d activates accepted per window (%0d after the first window)",
-               name, sub, sub == 0 ? company : "beside subchannel 0", sub + 1, MISS_FILL_LATENCY, window,
+               name, sub, sub == 0 ? pairing : "beside subchannel 0", sub + 1, MISS_FILL_LATENCY, window,
                limit_value(limit_shadow),
                miss_windows_run, totals[sub][0], sub, totals[sub][1], miss_windows_run * window, totals[sub][2],
                miss_spills[sub][miss_windows_run] - miss_spills[sub][0], sub, totals[sub][0] / miss_windows_run,

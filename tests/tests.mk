@@ -217,6 +217,19 @@ bench-probe: bench-probe-build
 	done < $(BENCH_PROBE_BUILD)/runs.txt; \
 	test $$failed = 0
 
+# miss throughput at the reset rate settings
+# The run reports per-window figures and has no threshold of its own, only the
+# bench's checks. It is kept out of the sign-off bench until its gate-level run
+# time has been measured.
+.PHONY: miss-window
+miss-window: bench-probe-build
+	@log=$(BENCH_PROBE_BUILD)/miss_window.log; \
+	$(BENCH_PROBE) +test=miss_window +period_ns=1.25 $(MISS_WINDOW_ARGS) > $$log 2>&1 < /dev/null; \
+	grep '^miss window\|^pair window\|^miss_window' $$log; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^ERROR\|BENCH FAIL' $$log; then \
+		echo "miss-window passed"; \
+	else grep -m 5 '^ERROR\|BENCH FAIL\|%Error' $$log; echo "miss-window failed"; exit 1; fi
+
 # Each case must end without BENCH PASS and print every message its expect lines give.
 bench-probe-bad: bench-probe-build
 	@for case in tests/cases/bench_probe/*.args; do \
