@@ -81,3 +81,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-23,879f4f7-dirty,eco_hold,eco,,,,,,,,2,"ECO_HOLD=1 with pin access cleared: 80,714 nets held, 18 min, 2 M2 shorts against held nets; a second round with those nets freed stopped on DRT-0218"
 2026-12-23,83e0c72,trunk_hold,final,,,,21.1,0,2.4,,0,"spill_release databases to detailed route; ECO holds the 8 trunk nets and routes 80,706 again, 8 passes to 0 markers; trunk wire 0.00 um"
 2026-12-23,83e0c72,trunk_hold,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass, views built and checked"
+2026-12-23,4243059,miss_window,bench,,,,,,,,,"test=miss_window at the reset rate settings: subchannel 0 alone 355 activates a window, no spill; both subchannels 243 falling to 32 a window, 29 spills on subchannel 1, fill_rsp_ready low 6536 cycles (DR-20, DR-25)"
