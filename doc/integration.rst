@@ -9,19 +9,15 @@ Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
 Every figure below names the run that gave it. Positions, timing and power
-come from run ``release_rebuild``, release 1.0 (a clean build of 0e03d94:
-RTL of e555d0e, constraints of b2fd156, with the ECO round and what follows
-it rerun at 65f9327). Its final database has the outline below, with the
-hand-off views written from that database by the same flow. Release 1.1
-(run ``trunk_keepouts``, a414837) has the same synthesis, placement, pins,
-reserved tracks and clock tree, byte for byte. It differs in routing and
-in the ECO round's repairs, and its own figures are in the run records:
-setup +12.0 ps at SS, hold +7.0 ps at FF, static drop 1.78% on VDD and
-1.12% on VSS, and ``core_clk`` insertion 267.8 to 378.3 ps at SS. Release 1.2
-(run ``pin_openings``, 86b9c63) again has the same placement and clock
-tree and differs in routing, with setup +5.7 ps at SS, hold +7.2 ps at FF,
-the same static drop, and ``core_clk`` insertion 268.4 to 377.5 ps at SS. The SRAM macros have typical views only, so any figure that
-includes their arcs or their power is an estimate.
+come from run ``trunk_release``, release 1.3: one ``make signoff`` from a
+clean checkout of 94267dc with an empty build cache, which gave SIGNOFF PASS
+and passed every check of the project's own. The hand-off views are written
+from its final database by the same flow. Releases 1.0 to 1.2 (runs
+``release_rebuild``, ``trunk_keepouts`` and ``pin_openings``) were built from
+the RTL before the spill change and are superseded. The outline, pins,
+supply straps and reserved tracks are the same in all four. The SRAM macros
+have typical views only, so any figure that includes their arcs or their
+power is an estimate.
 
 Outline
 -------
@@ -65,7 +61,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``release_rebuild``, as its LEF gives them:
+ones. Positions are pin centres in run ``trunk_release``, as its LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +133,7 @@ Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``release_rebuild`` there are 19 VDD straps at
+the height of its arm. In run ``trunk_release`` there are 19 VDD straps at
 x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
 (k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
 about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
@@ -148,8 +144,8 @@ M1 and M2.
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
 SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
-``release_rebuild`` read 1.78% on VDD and 1.12% on VSS, which is 59% and
-37% of the limit, and put the block's power at 51.0 mW. Both are estimates,
+``trunk_release`` read 1.78% on VDD and 1.48% on VSS, which is 59% and
+49% of the limit, and put the block's power at 50.8 mW. Both are estimates,
 because the SRAM power comes from their typical Liberty and the
 macro budgets.
 
@@ -161,7 +157,7 @@ The processor must:
 - feed all 38 straps, because the block's figure assumes a source on each,
 - hold the drop of its own grid down to the block's pins within what its
   supply budget leaves after the block's share, because the two drops add.
-  With the block at 2.28% of the supply on VDD and 2.03% on VSS, that is
+  With the block at 1.78% of the supply on VDD and 1.48% on VSS, that is
   the budget less those figures.
 
 Clocks
@@ -170,7 +166,7 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``release_rebuild``
+from each clock pin to the registers' clock pins, in run ``trunk_release``
 with extracted parasitics, is:
 
 .. list-table::
@@ -183,23 +179,23 @@ with extracted parasitics, is:
      - Registers
    * - ``core_clk``
      - SS
-     - 323.8
-     - 269.1 to 378.6
-     - 14,969
+     - 327.7
+     - 271.1 to 372.4
+     - 14,667
    * - ``core_clk``
      - FF
-     - 198.0
-     - 160.3 to 232.1
-     - 14,969
+     - 201.3
+     - 160.2 to 231.0
+     - 14,667
    * - ``reg_clk``
      - SS
-     - 67.0
-     - 65.8 to 68.5
+     - 67.2
+     - 66.3 to 68.4
      - 83
    * - ``reg_clk``
      - FF
-     - 39.8
-     - 38.8 to 41.3
+     - 40.0
+     - 39.0 to 41.1
      - 83
 
 The processor balances its clock to the block's port registers against the
@@ -228,35 +224,35 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 85% (112.3 ps slack)
-     - 44% (431.7 ps slack)
+     - 92% (64.2 ps slack)
+     - 43% (437.7 ps slack)
    * - ``core_rst_n``
      - ``core_clk``
      - 440
      - 772.5
-     - 93% (56.2 ps slack)
+     - 93% (54.3 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
      - 625
      - 587.5
-     - 69% (179.6 ps slack)
-     - 41% (347.8 ps slack)
+     - 89% (63.2 ps slack)
+     - 48% (303.3 ps slack)
    * - ``reg*`` (without ``reg_rst_n``)
      - ``reg_clk``
      - 5,000
      - 4,700
-     - 6% (4,402.2 ps slack)
-     - 3% (4,537.7 ps slack)
+     - 6% (4,405.2 ps slack)
+     - 4% (4,524.9 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
 at SS, over the inside budget, from the hand-off reports of run
-``release_rebuild``. It includes the port register's offset from the mean
+``trunk_release``. It includes the port register's offset from the mean
 and its setup time. The worst input of each core group does not end at a
-port register: the scheduler group's reaches the DRFM request register of
-a queue through logic, ``core_rst_n`` the write pointer of a bank's input
-buffer, and the fill group's the fill port's count of outstanding
-fills.
+port register: the scheduler group's reaches a rate-window timer of a
+mitigation queue through logic, ``core_rst_n`` the enable of a statistic
+counter's clock gate, and the fill group's the fill port's count of
+outstanding fills.
 Hold is checked at FF with a minimum outside
 delay of 0 from the mean, and every group holds with margin in that run:
 
@@ -267,26 +263,29 @@ delay of 0 from the mean, and every group holds with margin in that run:
      - Hold slack at FF, inputs (ps)
      - Hold slack at FF, outputs (ps)
    * - ``act*``, ``drfm*``
-     - 24.7
-     - 29.3
+     - 32.5
+     - 24.8
    * - ``core_rst_n``, ``reg_rst_n``
-     - 20.2
+     - 19.8
      -
    * - ``fill*``, ``wb*``
-     - 25.3
-     - 31.3
+     - 31.0
+     - 29.5
    * - ``reg*``
-     - 12.3
-     - 41.7
+     - 13.8
+     - 40.7
    * - ``scan*``
-     - 22.8
-     - 18.4
+     - 22.9
+     - 17.7
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` meets
-setup at SS with 12.7 ps and hold at FF with 5.6 ps in the sign-off of that
+setup at SS with 21.1 ps and hold at FF with 2.4 ps in the sign-off of that
 run, no pin exceeds the slew or capacitance limit, and the register clock
-pins stay within 48.4 ps at TT, under the kit's 60 ps.
+pins stay within 37.9 ps at TT, under the kit's 60 ps. The hold margin is
+thin: flat timing of the processor can read a block's hold a few
+picoseconds worse than the block's own sign-off, so the processor's hold
+check of this block should be read with that in mind.
 
 In scan shift both clocks run at 10 ns and every port, ``scan_en`` among
 them, has the tester's budget of 5 ns outside.
@@ -306,7 +305,7 @@ Requirements on the neighbours
    * - Channel scheduler, DRFM
      - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 9 cycles assumes ready high. While ready stays low the queue fills and raises hold at 12 entries. While both holds are high some requests are spills, for rows that have not crossed (interface document, Counting), so the request rate under miss-heavy traffic can exceed the crossing rate.
    * - Controller data path, fills
-     - Every accepted fill request gets exactly one response with its address, within 256 cycles of acceptance, held until accepted. Responses may return in any order.
+     - Every accepted fill request gets exactly one response with its address, within 256 cycles of acceptance, held until accepted. Responses may return in any order. A presented response can wait with ``fill_rsp_ready`` low for several rate windows while an install waits for queue places (interface document, Fill port), and the controller must not take that for a fault.
    * - Controller data path, ordering
      - Writebacks are accepted independently of fill responses and of hold, after at most one engine activate. A fill accepted after a writeback of the same address returns the written data.
    * - Reset controller
@@ -317,10 +316,10 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 15,052 flops (run ``release_rebuild``).
-Chains 0 to 30 are clocked by ``core_clk`` and hold 482 or 483 flops each,
-and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 483
-shift cycles and one capture cycle, 484 cycles or 4.84 us at the 10 ns shift
+The block has 32 scan chains over its 14,750 flops (run ``trunk_release``).
+Chains 0 to 30 are clocked by ``core_clk`` and hold 473 or 474 flops each,
+and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 474
+shift cycles and one capture cycle, 475 cycles or 4.75 us at the 10 ns shift
 period. Clock gates are transparent while ``scan_en`` is high.
 
 The tester drives ``scan_in`` and every functional input at mid-cycle and
@@ -331,16 +330,16 @@ clock once a cycle. The two clocks may have their edges apart within the
 cycle. In functional mode ``scan_en`` must be held low, and the functional
 constraints hold it low by case analysis.
 
-In the shift reports of run ``release_rebuild`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,983.7 ps of setup
+In the shift reports of run ``trunk_release`` the functional and register
+port groups and ``scan_out`` meet their budgets with 3,981.8 ps of setup
 slack or more, and hold reads as in the functional mode.
 
 The shift constraints launch ``scan_en`` from a virtual tester clock whose
-latency is the mean register arrival of ``core_clk`` (323.8 ps at SS and
-198.0 ps at FF in run ``release_rebuild``, given as numbers in the hand-off
+latency is the mean register arrival of ``core_clk`` (327.7 ps at SS and
+201.3 ps at FF in run ``trunk_release``, given as numbers in the hand-off
 file). Its paths into both domains are then timed at the shift period: in
-the hand-off shift report of run ``release_rebuild`` the worst meets setup
-at SS with 3.58 ns (into a ``core_clk`` flop), and in the sign-off of run
+the hand-off shift report of run ``trunk_release`` the worst meets setup
+at SS with 3.53 ns (into a ``core_clk`` flop), and in the sign-off of run
 ``clock_split`` the ``reg_clk`` chain met it with 4.07 ns. Timed against
 ``core_clk`` alone, on the database of run ``clock_guides``, the enable's
 paths into the ``reg_clk`` chain had been crossings and missed the 1.25 ns
@@ -356,19 +355,20 @@ The block applies three rules, which are tightenings of the kit:
 - Every fourth M7 track, counted from the block's first M7 track, carries a
   routing obstruction of one wire width over the whole L (``flow/rules.tcl``,
   after the power grid). These tracks belong to the processor.
-- Clock nets above the leaf buffers are routed on M6 and M7 (the global
-  router's clock layer range, set before global routing, and
-  ``flow/clock_guides.tcl``, which moves the guides that the router still
-  leaves on M2 to M5 into those layers).
+- The clock trunk, from the clock ports through the trunk drivers to the
+  taps and the SRAM clock buffers, is routed on M6 and M7 with no wire
+  below M6 beyond the via stacks at its pins (``flow/clock_guides.tcl``
+  and ``flow/trunk_keepouts.tcl`` before detailed routing, and the ECO
+  round, which holds the trunk's wiring as it is).
 
 ``make rule-targets`` checks the three targets on the routed database: no
 trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``release_rebuild`` the reserved tracks
-and the padding met their targets and the trunk did not (6.98 um on M4 and
-M5 in 4 of its 7 nets, mostly where an M6 run dips across the rail stacks
-of an M9 strap column).
+shape on a reserved track. In run ``trunk_release`` all three are met:
+0.00 um of trunk wire on M1 to M5 in its 8 nets (pin stubs within 0.5 um of
+a pin left out), none of the 27,104 listed instances without its padding,
+and no shape on any of the 758 reserved tracks.
 
-The reserved tracks, in the block's coordinates from run ``release_rebuild``:
+The reserved tracks, in the block's coordinates from run ``trunk_release``:
 
 .. list-table::
    :header-rows: 1

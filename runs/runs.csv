@@ -82,3 +82,6 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-23,83e0c72,trunk_hold,final,,,,21.1,0,2.4,,0,"spill_release databases to detailed route; ECO holds the 8 trunk nets and routes 80,706 again, 8 passes to 0 markers; trunk wire 0.00 um"
 2026-12-23,83e0c72,trunk_hold,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass, views built and checked"
 2026-12-23,4243059,miss_window,bench,,,,,,,,,"test=miss_window at the reset rate settings: subchannel 0 alone 355 activates a window, no spill; both subchannels 243 falling to 32 a window, 29 spills on subchannel 1, fill_rsp_ready low 6536 cycles (DR-20, DR-25)"
+2026-12-23,94267dc,trunk_release,detailed route,,,,,,,,0,"clean checkout, empty cache, one make signoff; 8 passes 37,022 to 0 markers, 81 min, peak 32.6 GB; database as trunk_hold"
+2026-12-23,94267dc,trunk_release,final,,,,21.1,0,2.4,,0,"ECO: RSZ-0074 stop kept +27.1 ps, 469 changed nets, 8 trunk nets held; final database as trunk_hold byte for byte"
+2026-12-23,94267dc,trunk_release,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass; make signoff 4 h 19 min, status 0; release 1.3"

@@ -10,30 +10,26 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-`rhm_engine` is signed off: run `trunk_hold` gives `SIGNOFF PASS
-rhm_engine: 28 passed` from `make signoff` at 83e0c72, and every one of the
-project's own checks passes, the three rule targets at zero, with the
-hand-off views built and checked (`runs/eco_hold.rst`). The RTL bounds the
+`rhm_engine` is signed off: run `trunk_release`, one `make signoff` from
+a clean checkout of 94267dc with an empty build cache, gives `SIGNOFF PASS
+rhm_engine: 28 passed`, and every one of the project's own checks passes,
+the three rule targets at zero, with the hand-off views built and checked
+(`runs/trunk_release.rst`). It is release 1.3, and its databases and views
+are those of the earlier run `trunk_hold` byte for byte. The RTL bounds the
 engine's own activates by spilling them from a crowded bank
-(`runs/spill.rst`, design review rows DR-14 to DR-24). `trunk_hold` starts
-from the databases of run `spill_release` up to detailed routing (a clean
-checkout of 697d4e6 with an empty build cache) and reruns the ECO round
-and everything after it at 83e0c72, where the ECO holds the clock trunk's
-wiring. `make signoff` was not run from a clean checkout in one go after
-that change; a clean checkout of the same flow rebuilt to detailed routing gave
-the same database at every stage. The release bars (`signoff run
---release`) were not run, and release 1.2 (run `pin_openings`, earlier RTL)
-remains the last release. Figures below come from `trunk_hold` unless the
-row names another run.
+(`runs/spill.rst`, design review rows DR-14 to DR-24). Figures below come
+from `trunk_release` at 94267dc unless the row names another run. The
+commits after 94267dc add a bench measurement (`make miss-window`), which
+the sign-off bench does not run, and documents.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement, 52.4% on the placed database (`make floorplan-check` passes) | `spill_release`, 697d4e6; `trunk_hold`, 83e0c72 |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +21.1 ps, hold +2.4 ps (sign-off) | `trunk_hold`, 83e0c72 |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock slew 43.0 ps at SS after routing, no leaf driver split | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 73 min on 12 threads, peak 32.9 GB (`spill_release`); ECO round held the 8 trunk nets and routed the other 80,706 again, eight passes to 0 markers, 73 min in all; 688,634 um | same |
+| Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement, 52.4% on the placed database (`make floorplan-check` passes) | `spill_release`, 697d4e6; `trunk_release`, 94267dc |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +21.1 ps, hold +2.4 ps (sign-off) | `trunk_release`, 94267dc |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock pins at most 37.9 ps at TT (sign-off `clocks`), no leaf driver split | same |
+| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 81 min on 12 threads, peak 32.6 GB; ECO round held the 8 trunk nets and routed the other nets again, 0 markers, about 70 min with extraction; 688,634 um | same |
 | DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
 | IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.48% on VSS | same |
 | Power | reported | 50.8 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
@@ -52,13 +48,13 @@ row names another run.
 | Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
 | Skew and insertion | port budgets from the mean arrival | core_clk skew 101.3 ps at SS; insertion 271.1 to 372.4 ps at SS; scheduler port registers -6.5 to +26.9 ps from the mean (`make clock-skew`) | same |
 | Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | met: trunk wire 0.00 um in 0 of 8 trunk nets (2.85 um in `spill_release`, whose ECO routed the trunk again); unpadded 0 of 27,104; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | built from the final database and checked: every view passes `make views-check` | `trunk_hold`, 83e0c72 |
+| Hand-off views | built and checked against the database | built from the final database and checked: every view passes `make views-check` | `trunk_release`, 94267dc |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
 ## Hand-off views
 
-`make views` (or `make handoff`) writes every view of release 1.2 from the
+`make views` (or `make handoff`) writes every view of release 1.3 from the
 final database into `build/flow/views`, and `make views-check` checks each
 against the database and netlist it came from. Each file is also a make
 target of its own, for example `make build/flow/views/rhm_engine.lef`.
@@ -100,33 +96,36 @@ its wiring as fixed metal while it routes every other net again
 
 Open:
 
-- Spills in ordinary miss-heavy traffic (design review row DR-20). The
-  engine-miss deadlock of the earlier RTL is fixed by the restricted update
-  and its spill (`runs/spill.rst`): a crowded bank refused the fill credit
-  counts hits and merges and sends a miss without an entry as a DRFM request
-  of its own row. The credit also counts the window's records, so a
-  crowded bank is refused it in ordinary miss-heavy traffic too. The
-  workload's miss phase spills 72 activates (136 requests against 64
-  before), and at the reset rate settings the review's estimate from the
-  plan is that spills can fill the mitigation queue and hold such a
-  subchannel to 100 to 200 cycles of each 3,120. No bench run measures
-  that. A credit that leaves the window's records out after the response
-  window is the next step and was not built.
-- A clean-checkout `make signoff` in one go at 83e0c72 or later has not
-  run: `trunk_hold` reused `spill_release`'s databases up to detailed
-  routing, and a clean rebuild of the same flow was carried to detailed
-  routing only (the same database at every stage, `runs/eco_hold.rst`).
+- Spills in ordinary miss-heavy traffic (design review row DR-20) and the
+  fill port's coupling of the two subchannels (DR-25). The engine-miss
+  deadlock of the earlier RTL is fixed by the restricted update and its
+  spill (`runs/spill.rst`), but the fill credit also counts the window's
+  records, so a crowded bank is refused it in ordinary miss-heavy traffic
+  too. Run `miss_window` (`make miss-window`, `runs/miss_window.rst`)
+  measures it at the reset rate settings: one subchannel missing alone
+  never spills and accepts 355 activates a window, but with both
+  subchannels missing, subchannel 1's spills keep its queue at 10 requests,
+  an install waiting for queue places holds `fill_rsp_ready` low for both
+  subchannels (up to 2,485 cycles), and both fall to 20 to 66 activates a
+  window with hold low 16 to 59 cycles of each 3,120. No activate is lost.
+  A credit that leaves the window's records out after the response window,
+  and a fill response path that one subchannel's starved install cannot
+  stop, are the next step and were not built. The measurement is not in the
+  sign-off bench, because its gate-level run time was not measured.
 - The ECO round routes every net but the trunk again from its guides
   (63 min in the router). Holding every unchanged net (`ECO_HOLD=1`) routed
   in 18 minutes with the pin access cleared first, but left two M2 shorts
   against held nets, and freeing those nets stopped the router on their
   guides (DRT-0218). The ECO's setup repair stops on RSZ-0074 for one net
   whose guides in the routed database have a gap, and keeps what it has
-  repaired (+27.1 ps against its 30 ps margin).
-- The release bars (`signoff run --release`) have not run on this design,
-  and the integration notes still give the figures of release 1.0 to 1.2.
+  repaired (+27.1 ps against its 30 ps margin). The global router's own
+  guide file has the joining guide, so reading it before the repair is the
+  next step; it was not tried.
+- The release bars (`signoff run --release`) were started at 94267dc on
+  the `trunk_hold` build, whose databases and views are those of
+  `trunk_release`, and had not finished when these figures were written.
 
-Known weaknesses: hold at FF is met by +2.4 ps only, less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. two mutants survive in the register port's read-data
+Known weaknesses: hold at FF is met by +2.4 ps only, less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. Two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
 port sequence shows them. With the scheduler stopped, a counter region laid
 out so that a line's own DRAM row has its counter on a line of the same set
