@@ -145,8 +145,8 @@ and M5 stays within the pin allowance. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, at ef3cf91 in
-20 min 54 s, beside a detailed route of 12 threads; the commits after it
+clean clone with an empty HOME passed 9 steps, 0 failed, at e941641 in
+20 min 24 s, beside a sign-off run of 3 threads; the commits after it
 change only the README.
 
 ## Layout of the repository
