@@ -11,7 +11,8 @@ Liberty, LEF and constraints, all written from its final database by
 Every figure below names the run that gave it. Positions, timing and power
 come from run ``trunk_release``, release 1.3: one ``make signoff`` from a
 clean checkout of 94267dc with an empty build cache, which gave SIGNOFF PASS
-and passed every check of the project's own. The hand-off views are written
+and passed every check of the project's own, and whose databases pass the
+release bars (``signoff run --release``). The hand-off views are written
 from its final database by the same flow. Releases 1.0 to 1.2 (runs
 ``release_rebuild``, ``trunk_keepouts`` and ``pin_openings``) were built from
 the RTL before the spill change and are superseded. The outline, pins,

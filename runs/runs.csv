@@ -85,3 +85,4 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-23,94267dc,trunk_release,detailed route,,,,,,,,0,"clean checkout, empty cache, one make signoff; 8 passes 37,022 to 0 markers, 81 min, peak 32.6 GB; database as trunk_hold"
 2026-12-23,94267dc,trunk_release,final,,,,21.1,0,2.4,,0,"ECO: RSZ-0074 stop kept +27.1 ps, 469 changed nets, 8 trunk nets held; final database as trunk_hold byte for byte"
 2026-12-23,94267dc,trunk_release,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass; make signoff 4 h 19 min, status 0; release 1.3"
+2026-12-23,94267dc,trunk_hold,release,81277,,,21.1,0,2.4,,,"signoff run --release on the trunk_hold build (same databases as trunk_release): SIGNOFF PASS, 29 passed, record equal"

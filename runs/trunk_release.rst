@@ -70,8 +70,14 @@ Release bars
 ------------
 
 ``signoff run --release`` ran at 94267dc on the ``trunk_hold`` build, whose
-databases and views are those above, with 3 threads beside this run. Its
-result is in the README.
+databases and views are those above, with 3 threads beside this run (1 h 48
+min; a first attempt was stopped during detailed routing to free
+memory). It passed, and its ``record`` check found the figures equal to
+those in ``runs/signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 6436 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rhm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Noticed
 -------

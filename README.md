@@ -15,7 +15,10 @@ a clean checkout of 94267dc with an empty build cache, gives `SIGNOFF PASS
 rhm_engine: 28 passed`, and every one of the project's own checks passes,
 the three rule targets at zero, with the hand-off views built and checked
 (`runs/trunk_release.rst`). It is release 1.3, and its databases and views
-are those of the earlier run `trunk_hold` byte for byte. The RTL bounds the
+are those of the earlier run `trunk_hold` byte for byte. The release bars
+pass: `signoff run --release` at 94267dc on the `trunk_hold` build gives
+`SIGNOFF PASS rhm_engine: 29 passed`, its figures matching the recorded
+ones. The RTL bounds the
 engine's own activates by spilling them from a crowded bank
 (`runs/spill.rst`, design review rows DR-14 to DR-24). Figures below come
 from `trunk_release` at 94267dc unless the row names another run. The
@@ -121,9 +124,6 @@ Open:
   repaired (+27.1 ps against its 30 ps margin). The global router's own
   guide file has the joining guide, so reading it before the repair is the
   next step; it was not tried.
-- The release bars (`signoff run --release`) were started at 94267dc on
-  the `trunk_hold` build, whose databases and views are those of
-  `trunk_release`, and had not finished when these figures were written.
 
 Known weaknesses: hold at FF is met by +2.4 ps only, less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. Two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
