@@ -147,7 +147,7 @@ placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
 clean clone with an empty HOME passed 9 steps, 0 failed, at e941641 in
 20 min 24 s, beside a sign-off run of 3 threads; the commits after it
-change only the README.
+change only the README, the integration notes and the run records.
 
 ## Layout of the repository
 
