@@ -25,7 +25,7 @@ Clocks and resets
      - Core reset, active low, synchronous to ``core_clk``. Must be held low for at least 4 cycles.
    * - ``reg_clk``
      - in
-     - 100 MHz (10 ns), asynchronous to ``core_clk``. Clocks the register port.
+     - 100 MHz (10 ns), asynchronous to ``core_clk``. Clocks the register port. It may stop while ``reg_req`` and ``reg_ack`` are low.
    * - ``reg_rst_n``
      - in
      - Register-port reset, active low, synchronous to ``reg_clk``. Must be held low for at least 2 ``reg_clk`` cycles.
@@ -135,8 +135,10 @@ limit open, ``actN_hold`` low and ``drfmN_ready`` high, an activate presented in
 count crosses the threshold gives ``drfmN_valid`` high in cycle 8, or in
 cycle 9 when the previous activate to the same counter bank was presented
 in cycle -3 (the bank's read and write of its data memory would collide, so
-it waits one cycle). The latency never exceeds 9 cycles under those
-conditions.
+it waits one cycle), or by the other subchannel in cycle -1. An activate of
+the other subchannel to the same bank in cycle 0 that is served first gives
+cycle 10. Without such activates of the other subchannel the latency never
+exceeds 9 cycles.
 
 Fill port
 ---------
@@ -326,7 +328,7 @@ core domain and returns to its reset value on a core reset.
      - ``COUNTER_BASE_LO``
      - RW
      - 0
-     - bits 31:0 of the 34-bit line address of line id 0.
+     - bits 31:0 of the 34-bit line address of line id 0. A writeback uses the ``COUNTER_BASE`` in force when it is presented.
    * - 0x0018
      - ``COUNTER_BASE_HI``
      - RW
@@ -439,9 +441,10 @@ count reaches ``THRESHOLD`` (or exceeds it, after the threshold was lowered),
 the row *crosses*: a DRFM request with the activate's address is queued and
 the count returns to zero. No crossing is dropped and none is raised twice.
 
-A line that is not cached is fetched by a fill. Activates to the line that
-arrive while its fill is in flight are kept as *pending* counts in a hazard
-entry. When a pending count alone reaches the threshold, the crossing is
+A line that is not cached is fetched by a fill. The activates of a fill are
+those to its line that its bank takes after the miss and before the install
+starts, whenever they were presented. They are kept as *pending* counts in a
+hazard entry. When a pending count alone reaches the threshold, the crossing is
 raised at once, the pending count returns to zero and the counter is marked.
 When the fill returns, each counter that a pending activate touched takes the
 value ``v``:
@@ -478,7 +481,7 @@ For a bench this means the following. Take, for each row, the number of
 activates counted since the DRAM counter region was cleared, less those
 spilled. The row crosses once at each multiple of the threshold, and its
 count in the engine is the remainder, with one exception: a row whose stored count was nonzero when its
-fill was requested, and whose activates during that fill reach the threshold
+fill was requested, and whose activates of that fill reach the threshold
 by themselves, crosses then and restarts from its pending count. A crossing
 raised at a fill comes later than the activate that made the count, by up to
 the fill latency. The DRFM address of every crossing is the address of its
@@ -527,14 +530,19 @@ A core reset alone (``core_rst_n`` low, ``reg_rst_n`` high):
 * keeps the core side of the register handshake, so that an acknowledge
   already under way completes with its read data.
 * holds ``actN_hold`` high and ``drfmN_valid``, ``fill_req_valid``,
-  ``wb_valid`` and ``fill_rsp_ready`` low while ``core_rst_n`` is low.
+  ``wb_valid`` and ``fill_rsp_ready`` low from the first ``core_clk`` edge
+  that samples ``core_rst_n`` low. A transfer that completes at that edge is
+  an ordinary one (a fill response taken there is dropped).
 
 After ``core_rst_n`` rises, the engine invalidates all tags in 128 cycles
-and then waits out a drain interval, 512 cycles from the rise in all.
-``fill_rsp_ready`` is high during this time and every response is dropped,
-so that no fill requested before the reset is installed. ``actN_hold`` stays
-high, activates are ignored and register requests wait until ``STATUS.ready``
-is 1. Activates presented in the first cycle after the reset ends are ignored.
+and then waits out a drain interval. Counting the first cycle with
+``core_rst_n`` high as cycle 0, ``STATUS.ready`` is 1 from cycle 512 and
+``actN_hold`` is low from cycle 513. ``fill_rsp_ready`` is high from the
+second cycle after the rise, and every response taken before cycle 512 is
+dropped, so that no fill requested before the reset is installed.
+``actN_hold`` stays high, activates are ignored and register requests wait
+until ``STATUS.ready`` is 1. Activates presented in the first cycle after
+the reset ends are ignored.
 
 A register-port reset alone (``reg_rst_n`` low, ``core_rst_n`` high) clears
 the register-port handshake only. ``reg_ack`` is low while ``reg_rst_n`` is
@@ -549,5 +557,5 @@ On hits, when the two subchannels' activates fall in different counter banks,
 the engine sustains the peak (one activate every other cycle on each
 subchannel) without raising hold. When both fall in one bank it sustains half
 of the combined peak, with hold raised from time to time. A miss costs the
-bank a second start to install the line, and at most ``HAZARD_ENTRIES``
-fills are outstanding at once.
+bank a second start to install the line, and at most 8 fills are
+outstanding at once.

@@ -55,8 +55,8 @@ Units
      - SRAM macro, ICG cell and two-flop synchronizer
 
 ``HAZARD_ENTRIES`` is the top-level parameter for the number of hazard
-entries (8 to 32). It sets both the table size and the number of fills
-outstanding.
+entries (8 to 32). It sets the table size. The fill credit holds the fills
+outstanding to at most 8 whatever the entry count.
 
 Pipeline
 --------
@@ -478,13 +478,13 @@ Miss throughput. A miss costs its bank one start for the update that finds
 the miss and one for the install, so at miss fraction ``m`` a bank needs
 ``2(1 + m)`` cycles for each activate, and one subchannel in one bank runs at
 ``1 / (1 + m)`` of its peak. Activates that merge into a fill in flight cost
-no start. Fills in flight are bounded by ``HAZARD_ENTRIES``. With a fill
-latency of ``L`` cycles, at most ``HAZARD_ENTRIES / L`` misses are served
-each cycle, which is 0.31 at 8 entries and 26 cycles. The fill credit binds
-first: an update starts only with at most 8 records owed, and each miss owes
-2 until its fill is answered, so about 5 fills are in flight with no
-writeback owed, or 0.19 misses a cycle at 26 cycles. Both lie below the 0.5
-misses per cycle that one subchannel can present, so hold paces a miss-heavy
+no start. The fill credit holds the fills in flight to at most 8 whatever
+the entry count, so with a fill latency of ``L`` cycles at most ``8 / L``
+misses are served each cycle, which is 0.31 at 26 cycles. In steady miss
+traffic it binds sooner: an update starts only with at most 8 records owed,
+and each miss owes 2 until its fill is answered, so about 5 fills are in
+flight with no writeback owed, or 0.19 misses a cycle at 26 cycles. Both
+lie below the 0.5 misses per cycle that one subchannel can present, so hold paces a miss-heavy
 scheduler. At the longest latency of 256 cycles the rate falls to 0.02.
 
 Port budgets. Every data port has a register next to its pin, so the block's
