@@ -7,7 +7,7 @@ import sys
 
 import odb
 
-TRUNK_LOW_LAYERS = ("M1", "M2", "M3", "M4", "M5")
+LOW_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 4
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP")
@@ -17,17 +17,17 @@ EXAMPLES = 10
 # Wire on M1 to M5 that lies wholly within 0.5 um of one of the net's own pin
 # shapes is taken as that pin's via stack to M6 and left out. The router
 # staggers a stack by a track or two on each layer, far less than 0.5 um (ten
-# M4 tracks), while a trunk run on a low layer is longer than that.
+# M4 tracks), while a run on a low layer is longer than that.
 PIN_REACH_UM = 0.5
 
-# The rule covers the trunk that flow/tree.tcl builds: the clock ports' nets and
-# the nets of the root and trunk drivers, which end at the tap drivers and the
-# SRAM clock buffers. The tree builder's nets below the taps, clock-gate inputs
-# among them, are reported apart and not judged.
-# The walk from each port goes through every repeater on the trunk, repair
-# buffers among them, and stops at the taps, the SRAM clock buffers (their
-# delay stages included) and the tree builder's own buffers.
-TRUNK_ENDS = ("clock_tap_", "clock_gate_tap_", "clock_sram_", "clkbuf", "clkload")
+# The rule covers the clock nets above the leaf buffers: the nets of the
+# core_clk and reg_clk networks, traced from the ports through repeaters and
+# clock-gate clock pins, that drive anything but register and SRAM clock pins.
+# That is the port nets, the trunk, the taps and their delay stages, the tree
+# builder's levels above its leaf buffers, the SRAM clock buffers' delay
+# stages and every net into a clock gate. A dummy load of the tree builder (a
+# repeater whose output drives nothing) does not lift a leaf net above the
+# leaves. flow/clock_nets.tcl classes the nets in the same way for the flow.
 TRUNK_ROOT = "clock_root"
 
 failures = []
@@ -85,58 +85,52 @@ def output_net(inst):
     return None
 
 
-def clock_network(block, ports):
-    """Nets reached from the clock ports through repeaters and clock gates, each marked leaf or not."""
-    leaf = {}
+def loads(net):
+    return sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
+
+
+def clock_nets_above_leaves(block, ports):
+    """Names of the clock nets above the leaf buffers, and of those among them that feed a clock gate."""
     queue = []
     for name in ports:
         bterm = block.findBTerm(name)
         if bterm is None or bterm.getNet() is None:
             stop(f"no clock port {name}")
         queue.append(bterm.getNet())
+    seen = set()
+    above = []
+    into_gates = set()
     while queue:
         net = queue.pop()
-        if net.getName() in leaf:
+        if net.getName() in seen:
             continue
-        leaf[net.getName()] = False
+        seen.add(net.getName())
+        judged = False
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
-            master = iterm.getInst().getMaster()
-            if is_repeater(master) or (is_clock_gate(master) and iterm.getMTerm().getSigType() == "CLOCK"):
-                following = output_net(iterm.getInst())
-                if following is not None:
-                    queue.append(following)
-                # clock gates sit below the trunk, so the net that feeds one is a leaf net
-                if is_clock_gate(master):
-                    leaf[net.getName()] = True
-            elif iterm.getMTerm().getSigType() == "CLOCK" and (master.isSequential() or master.isBlock()):
-                leaf[net.getName()] = True
-    return leaf
-
-
-def trunk_network(block, ports):
-    """Each clock port's net and the nets below it through the trunk's repeaters, down to the
-    inputs of the taps and of the SRAM clock buffers."""
-    trunks = []
-    queue = []
-    for name in ports:
-        bterm = block.findBTerm(name)
-        if bterm is None or bterm.getNet() is None:
-            stop(f"no clock port {name}")
-        queue.append(bterm.getNet())
-    while queue:
-        net = queue.pop()
-        if net.getName() in trunks:
-            continue
-        trunks.append(net.getName())
-        for iterm in net.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and is_repeater(inst.getMaster()) and not inst.getName().startswith(TRUNK_ENDS):
+            master = inst.getMaster()
+            if is_repeater(master):
                 following = output_net(inst)
-                if following is not None:
-                    queue.append(following)
-    return trunks
+                if following is None or loads(following) == 0:
+                    continue
+                queue.append(following)
+                judged = True
+            elif is_clock_gate(master):
+                if iterm.getMTerm().getSigType() == "CLOCK":
+                    following = output_net(inst)
+                    if following is not None:
+                        queue.append(following)
+                judged = True
+                into_gates.add(net.getName())
+            elif master.isBlock() or (master.isSequential() and iterm.getMTerm().getSigType() == "CLOCK"):
+                continue
+            else:
+                judged = True
+        if judged:
+            above.append(net.getName())
+    return above, into_gates
 
 
 def pin_boxes(net):
@@ -204,13 +198,13 @@ def centreline(box):
     return max(width, height) - min(width, height)
 
 
-def trunk_wire(block, trunks, dbu):
+def low_layer_wire(block, nets, dbu):
     reach = PIN_REACH_UM * dbu
-    per_layer = dict.fromkeys(TRUNK_LOW_LAYERS, 0)
+    per_layer = dict.fromkeys(LOW_LAYERS, 0)
     stubs = 0
     per_net = []
     unrouted = []
-    for name in trunks:
+    for name in nets:
         net = block.findNet(name)
         if net.getWire() is None and not list(net.getSWires()):
             unrouted.append(name)
@@ -218,7 +212,7 @@ def trunk_wire(block, trunks, dbu):
         pins = pin_boxes(net)
         length = 0
         for layer, box, is_via in wire_shapes(net) + special_shapes(net):
-            if is_via or layer is None or layer.getName() not in TRUNK_LOW_LAYERS:
+            if is_via or layer is None or layer.getName() not in LOW_LAYERS:
                 continue
             if within(box, pins, reach):
                 stubs += centreline(box)
@@ -227,7 +221,7 @@ def trunk_wire(block, trunks, dbu):
             length += centreline(box)
         if length:
             per_net.append((length, name))
-    return trunks, per_layer, stubs, sorted(per_net, reverse=True), unrouted
+    return nets, per_layer, stubs, sorted(per_net, reverse=True), unrouted
 
 
 def padding(block, dbu):
@@ -368,34 +362,30 @@ def main():
         stop("no block in the database")
     tech = database.getTech()
     dbu = block.getDbUnitsPerMicron()
-    for name in TRUNK_LOW_LAYERS + (RESERVED_LAYER,):
+    for name in LOW_LAYERS + (RESERVED_LAYER,):
         if tech.findLayer(name) is None:
             stop(f"no layer {name}")
 
-    # clock trunk layers
+    # clock layers
     ports = arguments.clock or ["core_clk", "reg_clk"]
     if block.findInst(TRUNK_ROOT) is None:
         stop(f"no trunk root {TRUNK_ROOT}, so the clock has no designed trunk")
-    trunks = trunk_network(block, ports)
-    if len(trunks) <= len(ports):
-        stop("no clock net below the trunk root")
-    trunks, per_layer, stubs, per_net, unrouted = trunk_wire(block, trunks, dbu)
+    nets, into_gates = clock_nets_above_leaves(block, ports)
+    if len(nets) <= len(ports):
+        stop("no clock net above the leaf buffers below the ports")
+    nets, per_layer, stubs, per_net, unrouted = low_layer_wire(block, nets, dbu)
     if unrouted:
-        stop(f"{len(unrouted)} of {len(trunks)} clock trunk nets have no routed wire, such as {unrouted[0]}")
+        stop(f"{len(unrouted)} of {len(nets)} clock nets above the leaf buffers have no routed wire, "
+             f"such as {unrouted[0]}")
     total = sum(per_layer.values())
     layers = ", ".join(f"{name} {microns(length, dbu):.2f}" for name, length in per_layer.items())
-    judge("clock trunk wire on M1 to M5", len(per_net),
-          f"{microns(total, dbu):.2f} um in {len(per_net)} of {len(trunks)} trunk nets ({layers} um; "
+    judge("clock wire above the leaf buffers on M1 to M5", len(per_net),
+          f"{microns(total, dbu):.2f} um in {len(per_net)} of {len(nets)} nets ({layers} um; "
           f"{microns(stubs, dbu):.2f} um of pin stubs within {PIN_REACH_UM} um left out)",
           [f"{name} {microns(length, dbu):.2f} um" for length, name in per_net])
-
-    # the tree builder's nets below the taps, reported only
-    leaf = clock_network(block, ports)
-    below = [name for name, is_leaf in leaf.items() if not is_leaf and name not in trunks]
-    _, below_layer, _, below_net, _ = trunk_wire(block, below, dbu)
-    print(f"info the tree builder's nets above the leaf nets and below the taps: "
-          f"{microns(sum(below_layer.values()), dbu):.2f} um on M1 to M5 in {len(below_net)} of {len(below)} nets, "
-          f"reported only")
+    gate_nets = [(length, name) for length, name in per_net if name in into_gates]
+    print(f"info of these, nets into clock gates: {microns(sum(length for length, _ in gate_nets), dbu):.2f} um "
+          f"in {len(gate_nets)} of {len(into_gates)} nets")
 
     # padding
     padded, unpadded, crowded, site_width = padding(block, dbu)

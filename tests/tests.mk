@@ -115,9 +115,9 @@ rule-targets-bad:
 		{ grep '^FAIL' $(TESTS_BUILD)/rule_targets/source.log; echo "FAIL $(ODB) could not be measured"; exit 1; }
 	timeout 600 openroad -threads 1 -no_init -no_splash -exit -python tests/cases/rule_targets/make_bad.py \
 		--odb $(ODB) --out $(TESTS_BUILD)/rule_targets | grep -v '^\['
-	@for name in trunk_on_m3 unpadded_flop reserved_shape; do \
+	@for name in trunk_on_m3 tree_on_m3 gate_input_on_m3 unpadded_flop reserved_shape; do \
 		case $$name in \
-			trunk_on_m3) target="clock trunk wire on M1 to M5" ;; \
+			trunk_on_m3|tree_on_m3|gate_input_on_m3) target="clock wire above the leaf buffers on M1 to M5" ;; \
 			unpadded_flop) target="listed instances without padding" ;; \
 			reserved_shape) target="block shapes on reserved M7 tracks" ;; \
 		esac; \

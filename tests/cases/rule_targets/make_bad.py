@@ -30,11 +30,9 @@ def clear_of(x_min, y_min, x_max, y_max, boxes, clearance):
                y_max < box.yMin() - clearance or y_min > box.yMax() + clearance for box in boxes)
 
 
-def trunk_on_m3(path, out):
-    """A vertical M3 segment on the root clock net, well away from its pins."""
-    database, block = load(path)
+def add_m3_segment(database, block, net):
+    """A vertical M3 segment on the net, well away from its pins; returns its x."""
     dbu = block.getDbUnitsPerMicron()
-    net = block.findBTerm("core_clk").getNet()
     layer = database.getTech().findLayer("M3")
     track = block.findTrackGrid(layer).getGridX()
     length = int(SEGMENT_UM * dbu)
@@ -55,8 +53,75 @@ def trunk_on_m3(path, out):
     encoder.addPoint(x, y)
     encoder.addPoint(x, y + length)
     encoder.end()
+    return x / dbu
+
+
+def is_repeater(master):
+    if master.isBlock() or master.isSequential() or master.getName().startswith("ICG"):
+        return False
+    terms = [mterm for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
+    return (sum(1 for mterm in terms if mterm.getIoType() == "INPUT") == 1 and
+            sum(1 for mterm in terms if mterm.getIoType() == "OUTPUT") == 1)
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def drives_buffer(net):
+    """Whether the net drives a repeater whose own output net has loads."""
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and is_repeater(iterm.getInst().getMaster()):
+            following = output_net(iterm.getInst())
+            if following is not None and any(term.isInputSignal() for term in following.getITerms()):
+                return True
+    return False
+
+
+def trunk_on_m3(path, out):
+    """A vertical M3 segment on the root clock net, well away from its pins."""
+    database, block = load(path)
+    net = block.findBTerm("core_clk").getNet()
+    x = add_m3_segment(database, block, net)
     odb.write_db(database, out)
-    print(f"{net.getName()} has an M3 segment of {SEGMENT_UM} um at x {x / dbu:.3f}")
+    print(f"{net.getName()} has an M3 segment of {SEGMENT_UM} um at x {x:.3f}")
+
+
+def tree_on_m3(path, out):
+    """A vertical M3 segment on a net of the tree builder between a register tap and a leaf buffer."""
+    database, block = load(path)
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if not inst.getName().startswith("clkbuf") or not is_repeater(inst.getMaster()):
+            continue
+        net = output_net(inst)
+        # a level of a register tap's tree, below the tap and above its leaf buffers
+        if net is not None and "_core_clk_tap_" in net.getName() and drives_buffer(net):
+            break
+    else:
+        sys.exit("no tree builder's buffer below a register tap that drives another buffer")
+    x = add_m3_segment(database, block, net)
+    odb.write_db(database, out)
+    print(f"{net.getName()}, driven by {inst.getName()}, has an M3 segment of {SEGMENT_UM} um at x {x:.3f}")
+
+
+def gate_input_on_m3(path, out):
+    """A vertical M3 segment on the net into a clock gate's clock pin."""
+    database, block = load(path)
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if not inst.getMaster().getName().startswith("ICG"):
+            continue
+        clock = inst.findITerm("CLK")
+        if clock is not None and clock.getNet() is not None:
+            net = clock.getNet()
+            break
+    else:
+        sys.exit("no clock gate with a clock net")
+    x = add_m3_segment(database, block, net)
+    odb.write_db(database, out)
+    print(f"{net.getName()}, into clock gate {inst.getName()}, has an M3 segment of {SEGMENT_UM} um at x {x:.3f}")
 
 
 def physical_only(master):
@@ -112,6 +177,8 @@ def main():
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     trunk_on_m3(arguments.odb, os.path.join(arguments.out, "trunk_on_m3.odb"))
+    tree_on_m3(arguments.odb, os.path.join(arguments.out, "tree_on_m3.odb"))
+    gate_input_on_m3(arguments.odb, os.path.join(arguments.out, "gate_input_on_m3.odb"))
     unpadded_flop(arguments.odb, os.path.join(arguments.out, "unpadded_flop.odb"))
     reserved_shape(arguments.odb, os.path.join(arguments.out, "reserved_shape.odb"))
 
