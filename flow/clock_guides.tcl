@@ -1,10 +1,13 @@
 # clock route guides
 # The global router gives clock nets above the leaf buffers the layer range M6
 # to M7, yet on the second build it left 514 um of their guides on M4 and M5
-# in 26 of those nets (95 um on one trunk net), with M7 only 8% used. Each
-# such wire guide is moved to the layer of its direction inside the range,
-# and its two end gcells get the layers between, so that the guides stay
-# connected. Pin gcells keep their stacks.
+# in 26 of those nets (95 um on one trunk net), with M7 only 8% used, and it
+# gives the nets into clock gates the signal range. Each guide of a clock net
+# above the leaf buffers (flow/clock_nets.tcl) that runs on M2 to M5 is moved
+# to the layer of its direction inside the range, and its two end gcells get
+# the layers between, so that the guides stay connected. Pin gcells keep
+# their stacks.
+source [file dirname [info script]]/clock_nets.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set tile [[lindex [$block getGCellGrid] 0] getGridX]
@@ -35,16 +38,7 @@ proc end_tiles {box tile vertical} {
 
 set moved_nets 0
 set moved_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock])} {
-      set leaf 1
-    }
-  }
-  if {$leaf} continue
-
+foreach net [clock_nets_above_leaves $block] {
   set moved 0
   foreach guide [$net getGuides] {
     set layer [$guide getLayer]
@@ -73,5 +67,4 @@ foreach net [$block getNets] {
 utl::info FLW 943 [format "Moved %.1f um of clock guides in %d nets into the clock layers." \
   [expr {double($moved_length) / [$block getDbUnitsPerMicron]}] $moved_nets]
 
-source [file dirname [info script]]/trunk_keepouts.tcl
 source [file dirname [info script]]/timing.tcl

@@ -88,6 +88,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_guides.tcl
 
 # detailed route
+# The clock nets above the leaf buffers come routed from the clock round, and
+# the router holds their wiring while it routes the other nets.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/clock_release.tcl
 # The first build stopped the router after four passes (22,554, 3,104, 2,134
 # and 99 markers, then 6 after its closing pass). The router now runs until it
 # is clean, with a bound of twelve passes, each of which after the fourth

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file dirname [info script]]/clock_nets.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -57,147 +58,6 @@ proc net_pins {block} {
     dict set pins [$net getName] [lsort $list]
   }
   return $pins
-}
-
-# Each held net is special while the router runs, with a copy of its wiring as
-# special wires, so that the router sees it as fixed metal and skips every tile
-# without a changed net. The wire itself is detached meanwhile and attached
-# again afterwards, bit for bit. The path iterator leaves out the patch
-# rectangles, so they are read from the wire's own codes (14 starts a patch, 0
-# a path on a layer, 4 and 5 give the point the patch hangs off).
-proc copy_box {swire layer x1 y1 x2 y2} {
-  set dx [expr {$x2 - $x1}]
-  set dy [expr {$y2 - $y1}]
-  if {$dx % 2 == 1 && $dy % 2 == 1} {
-    # the router needs one even side, so an odd square is split in two
-    odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 COREWIRE $::odb::dbSBox_VERTICAL
-    odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 COREWIRE $::odb::dbSBox_VERTICAL
-  } elseif {$dy % 2 == 0 && ($dx >= $dy || $dx % 2 == 1)} {
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $::odb::dbSBox_HORIZONTAL
-  } else {
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $::odb::dbSBox_VERTICAL
-  }
-}
-
-proc hold_net {net paths path shape} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        odb::dbSBox_create $swire $via {*}[$box getViaXY] COREWIRE
-      } else {
-        copy_box $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-  }
-  set tech [ord::get_db_tech]
-  set length [$wire length]
-  for {set index 0} {$index < $length} {incr index} {
-    switch [expr {[$wire getOpcode $index] & 31}] {
-      0 { set layer [odb::dbTechLayer_getTechLayer $tech [$wire getData $index]] }
-      4 { set x [$wire getData $index] }
-      5 { set y [$wire getData $index] }
-      14 {
-        set offsets [list [$wire getData $index]]
-        for {set operand 0} {$operand < 3} {incr operand} {
-          lappend offsets [$wire getData [incr index]]
-        }
-        lassign $offsets left bottom right top
-        copy_box $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
-      }
-    }
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  return [list $net $wire $swire]
-}
-
-# The clock trunk as flow/tree.tcl builds it and the rule targets judge it:
-# each clock port's net and the nets below it through the trunk's repeaters,
-# down to the inputs of the taps, the clock-gate taps and the SRAM clock
-# buffers.
-proc trunk_nets {block} {
-  set trunk {}
-  set queue {}
-  foreach port {core_clk reg_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      utl::error FLW 1017 "No clock port $port."
-    }
-    lappend queue [$bterm getNet]
-  }
-  while {[llength $queue] > 0} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $trunk [$net getName]]} continue
-    dict set trunk [$net getName] $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![repeater [$inst getMaster]]} continue
-      if {[regexp {^(clock_tap_|clock_gate_tap_|clock_sram_|clkbuf|clkload)} [$inst getName]]} continue
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return [dict keys $trunk]
-}
-
-proc repeater {master} {
-  if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    switch [$mterm getIoType] {
-      INPUT { incr inputs }
-      OUTPUT { incr outputs }
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
-}
-
-proc reset_pin_access {block} {
-  set masters {}
-  set slots 0
-  foreach inst [$block getInsts] {
-    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  }
-  foreach inst [$block getInsts] {
-    $inst setPinAccessIdx -1
-  }
-  set pins 0
-  dict for {name master} $masters {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set slot 0} {$slot < $slots} {incr slot} {
-          $mpin clearPinAccess $slot
-        }
-        incr pins
-      }
-    }
-  }
-  # clearing the masters' pins frees their access points, so the block's list
-  # is read again afterwards and holds the port access points only
-  set ports 0
-  foreach access [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access
-    incr ports
-  }
-  utl::info FLW 1014 "Cleared the pin access of [dict size $masters] masters ($pins pins, $slots slots) and $ports port access points."
 }
 
 # clock slew
@@ -353,30 +213,28 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   global_route -end_incremental
 
   # held wiring
-  # The router rejects route guides of special nets, so held nets lose theirs.
-  # With ECO_HOLD=0 the clock trunk is held, if its pins are unchanged, and
-  # every other net is routed again from its guides. In run spill_release
-  # the ECO routed the trunk again with the rest: its M6 track ran beside a
-  # supply stack's M6 pad, the clean track that the detailed route stage had
-  # jogged to on M7 was taken by a signal net, and the router passed under
-  # the pad on M2 to M5 (2.85 um of trunk wire below M6, against 0.00 um on
-  # the routed database it started from). Held, the trunk keeps the wiring
-  # that the rule check passed. With ECO_HOLD=1 every unchanged net is held
-  # and the router works only where the changed nets run: on the spill RTL
-  # that round took 18 minutes and left two M2 shorts between a new cell's
-  # net and a held net, which the router cannot move, and a second round
-  # with those held nets freed stopped on their guides (DRT-0218).
-  set hold_names [expr {$::env(ECO_HOLD) ? {} : [trunk_nets $block]}]
-  set held {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set shape [odb::new_dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {$::env(ECO_HOLD) || [$net getName] in $hold_names} {
-      lappend held [hold_net $net $paths $path $shape]
-    }
+  # With ECO_HOLD=0 the clock nets above the leaf buffers keep the wiring of
+  # the clock round where their pins are unchanged, as fixed metal, and every
+  # other net is routed again from its guides. Routed again with the rest, a
+  # clock net can pass under a supply stack's M6 pad on M2 to M5 where its
+  # clean track is taken by a signal net. With ECO_HOLD=1 every unchanged net
+  # is held and the router works only where the changed nets run; that can
+  # leave shorts between a new cell's net and a held net, which the router
+  # cannot move (runs/eco_hold.rst), so it is not the default.
+  set clock_nets [clock_nets_above_leaves $block]
+  set changed_clock {}
+  foreach net $clock_nets {
+    if {[$net getWire] eq "NULL"} { lappend changed_clock $net }
   }
+  if {$::env(ECO_HOLD)} {
+    set hold {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} { lappend hold $net }
+    }
+  } else {
+    set hold $clock_nets
+  }
+  set held [hold_nets $hold]
   utl::info FLW 949 "Holding the wiring of [llength $held] unchanged nets."
 
   # free wiring
@@ -396,6 +254,17 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   }
   utl::info FLW 1010 "Cleared the wiring of $cleared further nets, to be routed from their guides."
 
+  # A clock net above the leaf buffers whose pins changed, such as the input
+  # of a split leaf driver, is routed in a clock round of its own and then
+  # held with the others.
+  if {[llength $changed_clock] > 0} {
+    set failure [route_clock_nets $block $changed_clock $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt]
+    if {$failure ne ""} {
+      utl::error FLW 1041 $failure
+    }
+    lappend held {*}[hold_nets $changed_clock]
+  }
+
   # pin access
   # The held round of the second build routed clean and then stopped on signal
   # 11 in dbITerm::setAccessPoint while the router wrote its access points
@@ -414,12 +283,7 @@ if {[worst max] < $::env(ECO_SETUP_MARGIN) || [worst min] < 0 || [sta::max_slew_
   close $file
   puts "eco router markers $eco_markers"
 
-  foreach entry $held {
-    lassign $entry net wire swire
-    odb::dbSWire_destroy $swire
-    $net clearSpecial
-    $wire attach $net
-  }
+  release_nets $held
   if {$eco_markers > 0} {
     utl::warn FLW 1016 "The ECO's routing left $eco_markers markers."
   }

@@ -15,18 +15,6 @@ proc odb::dbObstruction_destroy {obstruction} {
   odb::dbObstruction_destroy_any $obstruction
 }
 
-# trunk keep-outs
-# The M4 and M5 keep-outs along the clock trunk served routing only, so they
-# leave the final database and its abstract. The reserved M7 tracks stay.
-set removed 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[$obstruction isExceptPGNetsObstruction] && [[[$obstruction getBBox] getTechLayer] getName] in {M4 M5}} {
-    odb::dbObstruction_destroy_any $obstruction
-    incr removed
-  }
-}
-utl::info FLW 1013 "Removed $removed trunk keep-outs."
-
 # net names
 # The delay stages of the clock taps and their nets share names. The
 # parasitics file then names an internal node of such a net as if it were a

@@ -33,13 +33,13 @@ KEY_floorplan := $(call digest,flow/setup.tcl flow/pins.tcl flow/scan.tcl flow/f
 KEY_gpl := $(call digest,flow/setup.tcl flow/connect.tcl)-$(call settings,global placement,detailed placement)-$(KEY_floorplan)
 KEY_place := $(call digest,flow/rules.tcl flow/placement.tcl)-$(call settings,detailed placement,clock tree and routing)-$(KEY_gpl)
 KEY_cts := $(call digest,flow/tree.tcl flow/clock.tcl flow/reorder.tcl flow/timing.tcl)-$(call settings,clock tree and routing,global route)-$(KEY_place)
-KEY_grt := $(call digest,flow/route.tcl flow/clock_guides.tcl flow/trunk_keepouts.tcl flow/timing.tcl)-$(call settings,global route,detailed route)-$(KEY_cts)
-KEY_route := $(call settings,detailed route,final)-$(KEY_grt)
+KEY_grt := $(call digest,flow/route.tcl flow/clock_guides.tcl flow/clock_nets.tcl flow/clock_round.tcl flow/timing.tcl)-$(call settings,global route,detailed route)-$(KEY_cts)
+KEY_route := $(call digest,flow/clock_nets.tcl flow/clock_hold.tcl flow/clock_release.tcl)-$(call settings,detailed route,final)-$(KEY_grt)
 ECO_REPAIR ?= 1
 ECO_HOLD ?= 0
 ECO_SETUP_MARGIN ?= 30
 ECO_CLOCK_SLEW ?= 55
-KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl)-$(ECO_REPAIR)-$(ECO_HOLD)-$(ECO_SETUP_MARGIN)-$(ECO_CLOCK_SLEW)-$(KEY_route)
+KEY_eco := $(call digest,flow/extract.tcl flow/eco.tcl flow/clock_nets.tcl)-$(ECO_REPAIR)-$(ECO_HOLD)-$(ECO_SETUP_MARGIN)-$(ECO_CLOCK_SLEW)-$(KEY_route)
 KEY_final := $(call digest,flow/final.tcl flow/report.tcl flow/timing.tcl)-$(shell sed -n '/^# final$$/,$$p' flow/config.mk | sha256sum | cut -c1-20)-$(KEY_eco)
 KEY_gds := $(KEY_final)
 
@@ -87,13 +87,23 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_KEYS)/cts.key $(FLOW_RESULTS)/3_place.odb
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-4_1_cts do-4_cts
 	grep -q '^timing reported' $(FLOW_LOGS)/4_1_cts.log || { rm -f $@; exit 1; }
 
+# Global route, then the clock round (flow/clock_round.tcl): the clock nets
+# above the leaf buffers are routed alone, on M6 and M7 between the via stacks
+# at their pins, into the database that detailed routing starts from. The
+# database as global routing left it is kept as 5_1_grt_guides.odb.
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_KEYS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_1_grt
 	grep -q '^timing reported' $(FLOW_LOGS)/5_1_grt.log || { rm -f $@; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_round.tcl) RUN_LOG_NAME_STEM=5_1_clock || { rm -f $@; exit 1; }
+	grep -q '^clock round done' $(FLOW_LOGS)/5_1_clock.log || { rm -f $@; exit 1; }
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_guides.odb
+	mv $(FLOW_RESULTS)/5_1_grt_clock.odb $@
 
-# Detailed route, then fill. The router honours the reserved M7 tracks through
-# their obstructions, which stay in the database.
+# Detailed route, then fill. The router holds the wiring of the clock nets above
+# the leaf buffers, which the clock round drew after global routing, and routes
+# every other net. It honours the reserved M7 tracks through their
+# obstructions, which stay in the database.
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell
@@ -101,8 +111,9 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_KEYS)/route.key $(FLOW_RESULTS)/5_1_grt
 # The ECO judges the routed database with extracted parasitics and repairs what
 # is left. With nothing to repair it passes the database on unchanged.
 # ECO_REPAIR=0 passes the routed database on unrepaired. By default the ECO's
-# routing round holds the clock trunk's wiring as special wiring and routes
-# every other net again from its guides. With ECO_HOLD=1 every unchanged net
+# routing round holds the wiring of the clock nets above the leaf buffers as
+# special wiring, routes such a net whose pins changed in a clock round of its
+# own first, and routes every other net again from its guides. With ECO_HOLD=1 every unchanged net
 # is held, so the router works only where the changed nets run; on the spill
 # RTL that left two shorts against held nets (runs/eco_hold.rst), so it is not
 # the default. Setup is repaired to ECO_SETUP_MARGIN ps, which covers what

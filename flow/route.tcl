@@ -3,8 +3,8 @@ source [file dirname [info script]]/rules.tcl
 # clock layers
 # The router gives the clock range to every clock net that drives no register
 # or clock gate clock pin, which is the trunk and each level above the leaf
-# buffers. Nets into the clock gates are leaf nets, as the gates sit below
-# the trunk.
+# buffers. It gives the nets into the clock gates the signal range, and
+# flow/clock_guides.tcl moves their guides into the clock range afterwards.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
