@@ -587,20 +587,16 @@ M4 stripes to M9 are one cut wide and lie under the M9 straps, which are
 centred between two reserved M7 tracks, so that no M7 shape of a stack
 touches a reserved track. No strap lies on M3 to M7. Every rail keeps its
 stack under every strap of its net. A stack's pads take an M6 track every
-0.54 um down the strap's column, so a horizontal trunk run can meet them
-where it crosses the column. Removing the rail stacks under the trunk's M6
-guides (runs ``trunk_crossings`` to ``clean_signoff``) cut the trunk wire
-on M4 and M5 from 10.2 um to 2.8 um, but left the rails along a long
-guide fed from one side only, and in run ``release_build`` the static drop
-reached 4.23% on VDD beside bank 1's tag macro, so the grid is kept whole
-and the trunk is kept off M4 and M5 by keep-outs instead (Clocking).
+0.54 um down the strap's column, so a horizontal M6 clock run crosses the
+column only on a track clear of them; the grid is kept whole, and the clock
+round finds those tracks (Clocking).
 
 Manufacturability rules. ``flow/rules.tcl`` applies them as tightenings of
 the kit. Scan flops and cells with four or more inputs get one site of
 padding on each side before every legalization. Every fourth M7 track,
 counted from the block's first M7 track, carries a routing obstruction, and
-the abstract leaves those tracks open. Clock nets above the leaf buffers are
-limited to M6 and M7.
+the abstract leaves those tracks open. Clock nets above the leaf buffers
+run only on M6 and M7, beyond the via stacks at their pins (Clocking).
 
 IR budget. The limit is 3% of the supply on VDD and on VSS, measured from the
 block's M9 pins at the workload's power plus 4 mW for each data macro and
@@ -643,38 +639,42 @@ Each SRAM clock pin has its own BUFx12 beside the macro, driven by the
 trunk driver nearest to it, and delayed in the same way to 50 ps ahead of
 the gated registers' mean, the input hold that the macro views ask for.
 
-The clock-layer rule covers the trunk: the nets of the ``core_clk`` and
-``reg_clk`` ports and the outputs of the root and the trunk drivers, which
-end at the taps and the SRAM clock buffers. These nets carry no wire on M1 to
-M5 beyond a pin's via stack, taken as wire that lies wholly within 0.5 um of
-one of the net's own pins. The global router does not always keep to the
-clock layer range: on the second build it left 514 um of guides of 26
-non-leaf clock nets on M4 and M5, although M7 was 8% used. After global
-routing ``flow/clock_guides.tcl`` therefore moves every guide of a non-leaf
-clock net that runs on M2 to M5 to the layer of its direction inside the
-range, and gives its end gcells the layers between, so the detailed router
-finds only M6 and M7 along those nets. The supply stacks put an M6 pad on
-every rail of their strap's net, and a trunk track that passes within 0.072
-um of a pad (the M6 spacing to a wide shape) cannot cross the strap's column
-on M6. Given M4 and M5, the router stepped under such pads or jogged to the
-next track on M5. ``flow/trunk_keepouts.tcl`` therefore closes M4 and M5 to
-signal nets along the M6 and M7 guides of the ``core_clk`` trunk nets, 0.1
-um beyond each side, except within 0.5 um of the trunk's own pins, and M4 is
-left open within 1 um of an SRAM pin's ends, where the pins are, so that the
-router takes a clean track or jogs on M7. The keep-outs are added after
-global routing, stay through the ECO round and are removed before the final
-database is written. They make a detour below M6 costly but do not forbid
-it: where the clean track that the router jogs to is taken by a signal net,
-the trunk can still pass under a pad on M2 to M5 beside the keep-out band.
-The ECO round therefore holds the trunk's wiring as fixed metal while it
-routes every other net again, so the trunk leaves the ECO as the detailed
-route stage drew it (run ``spill_release`` routed the trunk again in its ECO
-and came out with 2.85 um below M6; ``runs/eco_hold.rst``). The tree builder's nets below the taps, the
-clock-gate inputs among them, are local distribution: the global router gives
-them M6 and M7 as well, but the detailed router may leave short runs on lower
-layers near their pins, and ``make rule-targets`` reports their figure without
-judging it. The clock gates sit with their register groups below the taps,
-so their inputs are not trunk nets.
+The clock-layer rule covers every clock net above the leaf buffers: the
+nets of the ``core_clk`` and ``reg_clk`` networks, traced from the ports
+through repeaters and clock-gate clock pins, that drive anything but
+register and SRAM clock pins. These are the port nets, the trunk, the taps
+and their delay stages, the tree builder's levels above its leaf buffers,
+the SRAM clock buffers' delay stages and the nets into the clock gates
+(917 nets with 3,358 pins after the tree of run ``clock_round``). A dummy
+load of the tree builder does not lift a leaf net above the leaves. The
+rule allows these nets no wire on M1 to M5 beyond a pin's via stack, taken
+as wire that lies wholly within 0.5 um of one of the net's own pins.
+``flow/clock_nets.tcl`` and ``scripts/rule_targets.py`` class the nets in
+the same way.
+
+The global router gives these nets the layer range M6 to M7, except the
+nets into clock gates, and after global routing ``flow/clock_guides.tcl``
+moves every guide of theirs that runs on M2 to M5 to the layer of its
+direction in the range, with the layers between at its end gcells. The
+clock round (``flow/clock_round.tcl``) then routes these nets alone: the
+other signal nets are set aside with their guides, and M2 to M5 are closed
+over the die except in a window of 0.4 um around each of their pins.
+Windows that would meet are cut apart midway between their pins, each
+keeping at least 0.1 um around its pin for the access via, so that a via
+stack stays within its own pin's allowance. A net whose wire still leaves
+the allowance is routed again, up to three times, with the clean nets held
+and only its own windows open. Detailed routing holds the round's wiring as
+fixed metal while it routes every other net, and so does the ECO round; a
+net whose pins the ECO changes, such as the input of a split leaf driver,
+is routed in a clock round of its own first.
+
+The rule target is missed. In run ``clock_round`` ``make rule-targets``
+reads 156.86 um of wire on M1 to M5 beyond the pin stubs in 216 of the 917
+nets (M2 121.36, M3 18.43, M4 6.77, M5 10.29 um); the miss stands in
+``signoff/pending``. Pins closer than 0.24 um keep windows that meet, and
+chains of such pins let a net run on M2 to M5 from one pin's window into
+the next: most of the runs left go from a clock gate's output pin past the
+gate's own clock input to the first buffer of the gate's tree.
 
 In scan shift both clocks run at 10 ns. ``scan_en`` is a timed input in
 shift mode, with the tester's 5 ns budget, so its buffer tree must settle
