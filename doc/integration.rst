@@ -8,8 +8,12 @@ flat on ASAP7 at 800 MHz and is handed over as GDS, netlists, parasitics,
 Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
-Every figure below names the run that gave it. Positions, timing and power
-come from run ``trunk_release``, release 1.3: one ``make signoff`` from a
+Every figure below names the run that gave it. The block is not signed
+off: the clock-layer rule target is missed (Manufacturability rules). Run
+``clock_round`` routes the clock nets above the leaf buffers in a round of
+their own, and its hand-off views are built and pass their checks, but the
+figures of this document have not yet been read again from it. Positions,
+timing and power come from run ``trunk_release``, release 1.3: one ``make signoff`` from a
 clean checkout of 94267dc with an empty build cache, which gave SIGNOFF PASS
 and passed every check of the project's own, and whose databases pass the
 release bars (``signoff run --release``). The hand-off views are written
@@ -356,18 +360,24 @@ The block applies three rules, which are tightenings of the kit:
 - Every fourth M7 track, counted from the block's first M7 track, carries a
   routing obstruction of one wire width over the whole L (``flow/rules.tcl``,
   after the power grid). These tracks belong to the processor.
-- The clock trunk, from the clock ports through the trunk drivers to the
-  taps and the SRAM clock buffers, is routed on M6 and M7 with no wire
-  below M6 beyond the via stacks at its pins (``flow/clock_guides.tcl``
-  and ``flow/trunk_keepouts.tcl`` before detailed routing, and the ECO
-  round, which holds the trunk's wiring as it is).
+- Clock nets above the leaf buffers run only on M6 and M7: every net of the
+  ``core_clk`` and ``reg_clk`` networks that drives anything but register
+  and SRAM clock pins, from the clock ports through the trunk, the taps and
+  the tree builder's upper levels to the inputs of the leaf buffers and of
+  the clock gates. Beyond the via stacks at their pins they carry no wire
+  below M6 (``flow/clock_guides.tcl`` and the clock round,
+  ``flow/clock_round.tcl``, before detailed routing; detailed routing and
+  the ECO round hold that wiring as it is).
 
 ``make rule-targets`` checks the three targets on the routed database: no
-trunk wire on M1 to M5, no listed instance without its padding, and no block
-shape on a reserved track. In run ``trunk_release`` all three are met:
-0.00 um of trunk wire on M1 to M5 in its 8 nets (pin stubs within 0.5 um of
-a pin left out), none of the 27,104 listed instances without its padding,
-and no shape on any of the 758 reserved tracks.
+wire on M1 to M5 on the clock nets above the leaf buffers (pin stubs within
+0.5 um of a pin left out), no listed instance without its padding, and no
+block shape on a reserved track. In run ``clock_round`` the clock-layer
+target is missed: 156.86 um of wire on M1 to M5 in 216 of the 917 clock nets
+above the leaf buffers; none of the 27,104 listed instances is without its
+padding, and no shape lies on any of the 758 reserved tracks. Release 1.3
+(run ``trunk_release``) was judged on its 8 trunk nets only, and its routed
+database reads 654.50 um in 532 of the 917 nets.
 
 The reserved tracks, in the block's coordinates from run ``trunk_release``:
 

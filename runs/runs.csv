@@ -86,3 +86,8 @@ date,commit,run,stage,cells,area_um2,utilization_pct,wns_ps,tns_ps,hold_ps,overf
 2026-12-23,94267dc,trunk_release,final,,,,21.1,0,2.4,,0,"ECO: RSZ-0074 stop kept +27.1 ps, 469 changed nets, 8 trunk nets held; final database as trunk_hold byte for byte"
 2026-12-23,94267dc,trunk_release,sign-off,81277,,,21.1,0,2.4,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 8 of 8 pass; make signoff 4 h 19 min, status 0; release 1.3"
 2026-12-23,94267dc,trunk_hold,release,81277,,,21.1,0,2.4,,,"signoff run --release on the trunk_hold build (same databases as trunk_release): SIGNOFF PASS, 29 passed, record equal"
+2026-12-24,1b83c36,clock_round,present detailed route,,,,,,,,0,"routed database of trunk_release rebuilt (2c969f6088a0fc0e976c); rule-targets over the 917 clock nets above the leaf buffers: 654.50 um on M1 to M5 in 532 nets"
+2026-12-24,69b2798,clock_round,clock round,,,,,,,,0,"917 nets routed alone, windows cut apart with 0.1 um kept; 162.78 um in 229 nets after round 1, 156.86 um in 216 after round 4"
+2026-12-24,69b2798,clock_round,detailed route,,,,,,,,0,"917 clock nets held; eight passes 21,610 to 0 markers; 28 min; 675,931 um"
+2026-12-24,69b2798,clock_round,final,,,,19.1,0,3.8,,0,"ECO: RSZ-0074 stop kept +21.9 ps, 486 changed nets, 147 hold buffers, 917 clock nets held"
+2026-12-24,69b2798,clock_round,sign-off,81287,,,19.1,0,3.8,,,"SIGNOFF PASS, 28 passed; IR 1.78% VDD, 1.48% VSS; own checks 6 of 7 pass, rule-targets fails on the clock layers (156.86 um in 216 of 917 nets); not signed off"

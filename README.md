@@ -10,54 +10,58 @@ the scheduler.
 
 ![routed rhm_engine, metals M2 to M7](runs/layout.png)
 
-`rhm_engine` is signed off: run `trunk_release`, one `make signoff` from
-a clean checkout of 94267dc with an empty build cache, gives `SIGNOFF PASS
-rhm_engine: 28 passed`, and every one of the project's own checks passes,
-the three rule targets at zero, with the hand-off views built and checked
-(`runs/trunk_release.rst`). It is release 1.3, and its databases and views
-are those of the earlier run `trunk_hold` byte for byte. The release bars
-pass: `signoff run --release` at 94267dc on the `trunk_hold` build gives
-`SIGNOFF PASS rhm_engine: 29 passed`, its figures matching the recorded
-ones. The RTL bounds the
-engine's own activates by spilling them from a crowded bank
+`rhm_engine` is **not signed off**: the statement of work's clock-layer rule
+target is missed. `make rule-targets` judges every clock net above the leaf
+buffers (917 nets) and reads 156.86 um of wire on M1 to M5 beyond the pin
+stubs in 216 of them on the layout of run `clock_round`
+(`runs/clock_round.rst`), after four attempts; the miss stands in
+`signoff/pending`. The other two rule targets are met. On that layout
+`signoff run --record` gives `SIGNOFF PASS rhm_engine: 28 passed`
+(setup +19.1 ps at SS, hold +3.8 ps at FF), and the project's own checks
+pass but for the rule targets; the block stays unsigned because of the
+rule target, which the sign-off command does not judge.
+Release 1.3 (run `trunk_release`, 94267dc) passed sign-off and the rule
+check as it stood then, which judged only the 8 trunk nets; its routed database, rebuilt here with the
+same sha1 prefix, reads 654.50 um in 532 of the 917 nets under the present
+check (its final database, after the ECO round, was not measured). The
+RTL bounds the engine's own activates by spilling them from a crowded bank
 (`runs/spill.rst`, design review rows DR-14 to DR-24). Figures below come
-from `trunk_release` at 94267dc unless the row names another run. The
-commits after 94267dc add a bench measurement (`make miss-window`), which
-the sign-off bench does not run, and documents.
+from `clock_round`, built by the flow of 69b2798, unless the row names
+another run.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Outline | die box 41,700 to 42,540 um2, 52% starting utilization | 193.968 x 219.24 um, 42,526 um2 (goal passes); 51.7% at global placement, 52.4% on the placed database (`make floorplan-check` passes) | `spill_release`, 697d4e6; `trunk_release`, 94267dc |
-| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +21.1 ps, hold +2.4 ps (sign-off) | `trunk_release`, 94267dc |
-| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock pins at most 37.9 ps at TT (sign-off `clocks`), no leaf driver split | same |
-| Routing | clean, reserved M7 tracks free | 0 markers after eight passes, 81 min on 12 threads, peak 32.6 GB; ECO round held the 8 trunk nets and routed the other nets again, 0 markers, about 70 min with extraction; 688,634 um | same |
-| DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | same |
-| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.48% on VSS | same |
-| Power | reported | 50.8 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | same |
-| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; every gate-level run passes on both netlists, the engine-miss run included | same |
-| Cells | about 50,000 placed, corrected to about 70,000 | 72,745 synthesized by the flow (72,737 in sign-off's own synthesis), 81,277 after the ECO (141 hold buffers added there) | same |
+| Setup and hold, extracted | `core_clk` 1.25 ns at SS, hold at FF, 5% OCV | func and shift met: setup +19.1 ps, hold +3.8 ps (sign-off) | `clock_round` |
+| Slew and capacitance | Liberty limits, clock slew 60 ps at TT | pass (sign-off `electrical`); register clock pins at most 37.2 ps at TT (sign-off `clocks`), no leaf driver split | `clock_round` |
+| Routing | clean, reserved M7 tracks free | clock round: the 917 clock nets above the leaf buffers alone, 0 markers in four rounds; detailed route with them held, 0 markers after eight passes, 28 min on 12 threads, peak 32.4 GB; ECO round held them and routed the other nets again, 0 markers, 45 min with extraction; 676,249 um | `clock_round` |
+| DRC, LVS | no error class beyond a stock block's | pass (metal traced to pins, no device deck for the kit); antenna not applicable | `clock_round` |
+| IR drop | 3% of the supply from the M9 pins | 1.78% on VDD, 1.48% on VSS | `clock_round` |
+| Power | reported | 50.8 mW on the workload (SRAM power from Liberty and the macro budgets, an estimate) | `clock_round` |
+| Gate-level simulation, equivalence | all runs on both netlists, RTL against netlist | equivalence and RTL against netlist pass; every gate-level run passes on both netlists, the engine-miss run included | `clock_round` |
+| Cells | about 50,000 placed, corrected to about 70,000 | 72,745 synthesized by the flow (72,737 in sign-off's own synthesis), 81,287 after the ECO (147 hold buffers added there) | `clock_round` |
 | `HAZARD_ENTRIES` | 8 to 32, nearest the planned size | 8 | 3c2ab1e |
-| SLVT share | at most 28% of cells | 13.5% (`make vt-mix`) | same |
-| Scan chains | every flop, about 550 at most, none ending on a synchronizer | shift passes through every chain (`make scan-shift`); 32 chains (31 in `core_clk`, one in `reg_clk`) of 83 to 474 flops, 14,750 in all (`make floorplan-check`) | same |
-| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | same |
-| Split-bank hit rate | 100% of peak | 100% | same |
+| SLVT share | at most 28% of cells | 13.5% of 81,287 (`make vt-mix`) | `clock_round` |
+| Scan chains | every flop, about 550 at most, none ending on a synchronizer | shift passes through every chain (`make scan-shift`); 32 chains (31 in `core_clk`, one in `reg_clk`) of 83 to 474 flops, 14,750 in all (`make floorplan-check`) | `clock_round` |
+| Control outputs after reset | never unknown | no X or Z in 16,225 checks (`make reset-xcheck`) | `clock_round` |
+| Split-bank hit rate | 100% of peak | 100% | `clock_round` (sign-off bench) |
 | Same-bank hit rate | 50% of peak | 53% | same |
 | Hit to DRFM latency | at most 9 cycles | 9 | same |
 | Intake bound | no activate lost, no crossing dropped | every bench run passes with the intake probe, the engine-miss run included (270 spills, no deadlock); the hold model passes with engine activates free to miss | `runs/spill.rst`, 758a832 |
 | Coverage | 90% of lines and branches | 100% of lines (707), 99.66% of branches (not `rhm_register_file.sv:183`) | `signoff run --only lock,design,bench,mutants,coverage`, 7257e23 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control; survivors the two register-port mutants below (the free-entry survivor of 0b99e0d is caught by `test=entries_held`) | same |
 | Protocol models | no error, under 5 minutes each | all five pass, the longest (`pipeline`) in 133 s; every counterexample gives its error | `make model`, 97dc4a2; `make model-hold` and `make model-counterexamples`, 697d4e6 |
-| Skew and insertion | port budgets from the mean arrival | core_clk skew 101.3 ps at SS; insertion 271.1 to 372.4 ps at SS; scheduler port registers -6.5 to +26.9 ps from the mean (`make clock-skew`) | same |
-| Rule targets | zero trunk wire on M1 to M5, zero unpadded, zero shapes on reserved tracks | met: trunk wire 0.00 um in 0 of 8 trunk nets (2.85 um in `spill_release`, whose ECO routed the trunk again); unpadded 0 of 27,104; reserved tracks 0 shapes on 758 (`make rule-targets`) | same |
-| Hand-off views | built and checked against the database | built from the final database and checked: every view passes `make views-check` | `trunk_release`, 94267dc |
+| Skew and insertion | port budgets from the mean arrival | core_clk skew 99.8 ps at SS; insertion 271.8 to 371.7 ps at SS; scheduler port registers -7.2 to +27.7 ps from the mean (`make clock-skew`) | `clock_round` |
+| Rule targets | all clock trunk wire on M6 and M7 (clock nets above the leaf buffers), zero unpadded, zero shapes on reserved tracks | **missed**: 156.86 um on M1 to M5 in 216 of 917 nets above the leaf buffers (M2 121.36, M3 18.43, M4 6.77, M5 10.29 um; pin stubs within 0.5 um left out); met: unpadded 0 of 27,104, reserved tracks 0 shapes on 758 (`make rule-targets`) | `clock_round` |
+| Hand-off views | built and checked against the database | built from the final database and checked: every view passes `make views-check` | `clock_round` |
 
 Every miss and every check that has not run is listed in `signoff/pending`.
 
 ## Hand-off views
 
-`make views` (or `make handoff`) writes every view of release 1.3 from the
+`make views` (or `make handoff`) writes every view from the
 final database into `build/flow/views`, and `make views-check` checks each
 against the database and netlist it came from. Each file is also a make
 target of its own, for example `make build/flow/views/rhm_engine.lef`.
@@ -74,9 +78,11 @@ the top level uses them.
 | SDC for each mode | `rhm_engine.func.sdc`, `rhm_engine.shift.sdc` |
 | Extracted timing reports | `reports/func.summary`, `reports/shift.summary` and their path reports |
 
-The rule script is `flow/rules.tcl` with `flow/clock_guides.tcl` and
-`flow/trunk_keepouts.tcl`, and its
-check is `scripts/rule_targets.py` (`make rule-targets`).
+The rule script is `flow/rules.tcl` with `flow/clock_guides.tcl` and the
+clock round (`flow/clock_round.tcl`, `flow/clock_nets.tcl`), and its check is
+`scripts/rule_targets.py` (`make rule-targets`). `flow/trunk_keepouts.tcl`,
+the M4 and M5 keep-outs along the 8 trunk nets, is no longer part of the
+flow; it runs at commit 1b83c36, where `flow/clock_guides.tcl` sources it.
 
 ## Closed and open
 
@@ -87,18 +93,29 @@ modes with the scan enable timed in shift mode, the flow to GDS on the L
 outline sized for 52% with the power grid, the reserved M7 tracks, the cell
 padding, pins in a fixed order on their edges, 32 balanced scan chains
 dealt out by clock leaf, the scripted clock trunk with its balance of
-register taps and SRAM clocks and its guides kept on M6 and M7, setup and hold in both modes at sign-off after the scripted ECO round, the static drop within its limit with the grid whole,
+register taps and SRAM clocks, setup and hold in both modes at sign-off after the scripted ECO round, the static drop within its limit with the grid whole,
 the hand-off views with their checks, and the project's own checks
 (floorplan, pin order and chains, scan shift, four-state reset, Vt mix,
 skew and insertion, the three rule targets and the views), each seen to
-fail on its bad cases. The clock trunk carries no wire below M6 beyond
-the pin stubs, with M4 and M5 kept closed along its guides and only M4
-open at the SRAM pins (`flow/trunk_keepouts.tcl`), and the ECO round holds
-its wiring as fixed metal while it routes every other net again
-(`flow/eco.tcl`).
+fail on its bad cases. The padding and reserved-track targets are met.
 
 Open:
 
+- The clock-layer rule target (`signoff/pending`, row
+  `rule_targets_clock_layers`): 156.86 um on M1 to M5 in 216 of the 917 clock
+  nets above the leaf buffers in run `clock_round`, against 654.50 um in 532
+  on the routed database of release 1.3. The clock round routes these nets
+  alone with M2 to M5 closed but for a window at each pin; pins closer than
+  0.24 um keep windows that meet, and the runs left pass from one such
+  window into the next, most from a clock gate's output past its own clock
+  input to the first buffer of its tree. Four attempts missed (the trunk
+  alone, and three forms of the windows; `runs/clock_round.rst`). Not tried:
+  a smaller margin around each pin, windows cut across the other axis where
+  two pins cannot be parted, and rounds of their own for the nets of one
+  cluster.
+- The integration notes still give the figures of release 1.3
+  (`trunk_release`); they have not been read again from `clock_round`,
+  whose hand-off views are built and checked.
 - Spills in ordinary miss-heavy traffic (design review row DR-20) and the
   fill port's coupling of the two subchannels (DR-25). The engine-miss
   deadlock of the earlier RTL is fixed by the restricted update and its
@@ -115,8 +132,8 @@ Open:
   and a fill response path that one subchannel's starved install cannot
   stop, are the next step and were not built. The measurement is not in the
   sign-off bench, because its gate-level run time was not measured.
-- The ECO round routes every net but the trunk again from its guides
-  (63 min in the router). Holding every unchanged net (`ECO_HOLD=1`) routed
+- The ECO round routes every net but the clock nets above the leaf
+  buffers again from its guides. Holding every unchanged net (`ECO_HOLD=1`) routed
   in 18 minutes with the pin access cleared first, but left two M2 shorts
   against held nets, and freeing those nets stopped the router on their
   guides (DRT-0218). The ECO's setup repair stops on RSZ-0074 for one net
@@ -136,18 +153,13 @@ rows, which the interface now leaves free; every run meets them. The clock gates
 at SS, which the gate-enable paths pay for. Clock-gate clock inputs
 behind the gate taps reached 98 ps at TT in run `clean_signoff` (a timing
 session with sign-off's parasitics); sign-off judges register clock pins
-only, and these were left as they are. The trunk keep-outs come after
-global routing, so the global router does not see them: the detailed
-router's first pass starts from 46,673 markers instead of 20,373 and each
-routing round takes about 8 minutes longer. The keep-outs follow the
-`core_clk` trunk only; the `reg_clk` port net has none, and its wire on M4
-and M5 stays within the pin allowance. Builds before `release_rebuild`
+only, and these were left as they are. Builds before `release_rebuild`
 placed bus bits in an order that followed memory addresses, so their
 placement differed from build to build; two runs of `make gpl` on one
 netlist now give the same database at every step. CI (`make ci`) on a
-clean clone with an empty HOME passed 9 steps, 0 failed, at e941641 in
-20 min 24 s, beside a sign-off run of 3 threads; the commits after it
-change only the README, the integration notes and the run records.
+clean clone with an empty HOME passed 9 steps, 0 failed, at 76851f7 in
+10 min 51 s, beside a sign-off run of 9 threads; the commits after it
+change only the README, the documents and the run records.
 
 ## Layout of the repository
 
@@ -177,7 +189,7 @@ folder.
 | `make bench` | `signoff run signoff/rhm_engine.toml --only lock,design,bench` |
 | `make model` | the protocol models under rumur (`model-hold` runs the hold models alone, `model-counterexamples` shows the earlier rules failing) |
 | `make bench-probe`, `make bench-probe-bad` | the bench with a probe bound into the intake FIFOs and input buffers, which fails on any overflow, and its bad case |
-| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds every unchanged net's wiring during the ECO's routing, where the default holds the clock trunk's only) |
+| `make synth`, `make floorplan`, `make gpl`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow to each stage, into `build/flow` (`ECO_REPAIR=0` passes the routed database on unrepaired, `ECO_HOLD=1` holds every unchanged net's wiring during the ECO's routing, where the default holds that of the clock nets above the leaf buffers only) |
 | `make views` (`make handoff`), `make views-check`, `make views-check-bad` | the hand-off views into `build/flow/views`: GDS, netlist with and without supply pins, SPEF and Liberty at SS and FF, the LEF abstract with the reserved M7 tracks open, a stand-alone SDC for each mode and the extracted timing reports; each view checked against the database and netlist, and the spoiled copies that the checks must reject |
 | `make signoff` | everything to GDS and views, then the full `signoff run` with `--record` and the project's own checks, the view checks among them |
 | `make layout-picture` | a PNG of the final GDS's routing metals |
