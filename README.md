@@ -142,15 +142,15 @@ Open:
   guide file has the joining guide, so reading it before the repair is the
   next step; it was not tried.
 
-Known weaknesses: hold at FF is met by +2.4 ps only, less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. Two mutants survive in the register port's read-data
+Known weaknesses: hold at FF is met by +3.8 ps only (`clock_round`), less than the 4 to 6 ps by which the sign-off tool's notes report flat top-level timing reading a block's hold worse than the block alone; the top's hold check may need margin from this block. Two mutants survive in the register port's read-data
 capture, whose extra load rewrites the value already captured, so no legal
 port sequence shows them. With the scheduler stopped, a counter region laid
 out so that a line's own DRAM row has its counter on a line of the same set
 can keep the engine fetching and writing back without end (DR-17); no count
 is lost, and the hold model's stuck-state test does not look for such a
 loop. The bench's ordered-request checks expect crossing order across
-rows, which the interface now leaves free; every run meets them. The clock gates lead their registers by 82 to 143 ps
-at SS, which the gate-enable paths pay for. Clock-gate clock inputs
+rows, which the interface now leaves free; every run meets them. The clock gates lead their registers by 82.4 to 136.9 ps
+at SS (`clock_round`), which the gate-enable paths pay for. Clock-gate clock inputs
 behind the gate taps reached 98 ps at TT in run `clean_signoff` (a timing
 session with sign-off's parasitics); sign-off judges register clock pins
 only, and these were left as they are. Builds before `release_rebuild`
