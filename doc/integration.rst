@@ -8,21 +8,12 @@ flat on ASAP7 at 800 MHz and is handed over as GDS, netlists, parasitics,
 Liberty, LEF and constraints, all written from its final database by
 ``make handoff``.
 
-Every figure below names the run that gave it. The block is not signed
-off: the clock-layer rule target is missed (Manufacturability rules). Run
-``clock_round`` routes the clock nets above the leaf buffers in a round of
-their own, and its hand-off views are built and pass their checks, but the
-figures of this document have not yet been read again from it. Positions,
-timing and power come from run ``trunk_release``, release 1.3: one ``make signoff`` from a
-clean checkout of 94267dc with an empty build cache, which gave SIGNOFF PASS
-and passed every check of the project's own, and whose databases pass the
-release bars (``signoff run --release``). The hand-off views are written
-from its final database by the same flow. Releases 1.0 to 1.2 (runs
-``release_rebuild``, ``trunk_keepouts`` and ``pin_openings``) were built from
-the RTL before the spill change and are superseded. The outline, pins,
-supply straps and reserved tracks are the same in all four. The SRAM macros
-have typical views only, so any figure that includes their arcs or their
-power is an estimate.
+Every figure below comes from run ``clock_round``: from its final
+database, from the hand-off views and reports that ``make handoff`` writes
+from that database, and from the sign-off of that database (SIGNOFF PASS).
+The block is not signed off: the clock-layer rule target is missed
+(Manufacturability rules). The SRAM macros have typical views only, so any
+figure that includes their arcs or their power is an estimate.
 
 Outline
 -------
@@ -66,7 +57,7 @@ Pins
 
 Signal pins lie on the outline's edges, 0.24 um deep into the block and one
 track wide (0.024 um), on M4 along vertical edges and M5 along horizontal
-ones. Positions are pin centres in run ``trunk_release``, as its LEF gives them:
+ones. Positions are pin centres as the LEF gives them:
 
 .. list-table::
    :header-rows: 1
@@ -131,14 +122,11 @@ Each group is spread evenly over its span, from the start of the span
    * - Register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, each bus from bit 0
 
-Builds before run ``release_rebuild`` placed the bits of each group in an
-order that changed from build to build.
-
 Power
 -----
 
 The supply pins are the M9 straps, 1.6 um wide and vertical, each running
-the height of its arm. In run ``trunk_release`` there are 19 VDD straps at
+the height of its arm. There are 19 VDD straps at
 x = 7.536 + 10.24k um and 19 VSS straps at x = 2.416 + 10.24k um
 (k = 0 to 18), left edges given. The 22 straps left of x = 115 um run from
 about y = 1.04 to 218.20 um, and the 16 from x = 115.056 um rightward end
@@ -148,9 +136,9 @@ M1 and M2.
 
 The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
-SRAM and 2 mW for each tag SRAM. The sign-off analysis of run
-``trunk_release`` read 1.78% on VDD and 1.48% on VSS, which is 59% and
-49% of the limit, and put the block's power at 50.8 mW. Both are estimates,
+SRAM and 2 mW for each tag SRAM. The sign-off analysis
+reads 1.78% on VDD and 1.48% on VSS, which is 59% and 49% of the limit,
+and puts the block's power at 50.8 mW. Both are estimates,
 because the SRAM power comes from their typical Liberty and the
 macro budgets.
 
@@ -171,8 +159,8 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the notch's inner corner and ``reg_clk``
 (10 ns) on the left edge. The two are asynchronous, and every path between
 them is bounded at one core period in the constraints. The insertion delay
-from each clock pin to the registers' clock pins, in run ``trunk_release``
-with extracted parasitics, is:
+from each clock pin to the registers' clock pins, with extracted
+parasitics, is:
 
 .. list-table::
    :header-rows: 1
@@ -184,23 +172,23 @@ with extracted parasitics, is:
      - Registers
    * - ``core_clk``
      - SS
-     - 327.7
-     - 271.1 to 372.4
+     - 327.9
+     - 271.8 to 371.7
      - 14,667
    * - ``core_clk``
      - FF
-     - 201.3
-     - 160.2 to 231.0
+     - 201.1
+     - 160.7 to 230.0
      - 14,667
    * - ``reg_clk``
      - SS
      - 67.2
-     - 66.3 to 68.4
+     - 66.4 to 68.8
      - 83
    * - ``reg_clk``
      - FF
      - 40.0
-     - 39.0 to 41.1
+     - 39.1 to 41.6
      - 83
 
 The processor balances its clock to the block's port registers against the
@@ -229,37 +217,36 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - ``core_clk``
      - 440
      - 772.5
-     - 92% (64.2 ps slack)
-     - 43% (437.7 ps slack)
+     - 90% (78.9 ps slack)
+     - 42% (450.8 ps slack)
    * - ``core_rst_n``
      - ``core_clk``
      - 440
      - 772.5
-     - 93% (54.3 ps slack)
+     - 93% (51.7 ps slack)
      -
    * - ``fill*``, ``wb*``
      - ``core_clk``
      - 625
      - 587.5
-     - 89% (63.2 ps slack)
-     - 48% (303.3 ps slack)
+     - 90% (59.4 ps slack)
+     - 47% (312.8 ps slack)
    * - ``reg*`` (without ``reg_rst_n``)
      - ``reg_clk``
      - 5,000
      - 4,700
-     - 6% (4,405.2 ps slack)
+     - 6% (4,406.2 ps slack)
      - 4% (4,524.9 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
-at SS, over the inside budget, from the hand-off reports of run
-``trunk_release``. It includes the port register's offset from the mean
+at SS, over the inside budget, from the hand-off reports. It includes the port register's offset from the mean
 and its setup time. The worst input of each core group does not end at a
 port register: the scheduler group's reaches a rate-window timer of a
 mitigation queue through logic, ``core_rst_n`` the enable of a statistic
 counter's clock gate, and the fill group's the fill port's count of
 outstanding fills.
 Hold is checked at FF with a minimum outside
-delay of 0 from the mean, and every group holds with margin in that run:
+delay of 0 from the mean, and every group holds with margin:
 
 .. list-table::
    :header-rows: 1
@@ -268,26 +255,26 @@ delay of 0 from the mean, and every group holds with margin in that run:
      - Hold slack at FF, inputs (ps)
      - Hold slack at FF, outputs (ps)
    * - ``act*``, ``drfm*``
-     - 32.5
-     - 24.8
+     - 32.9
+     - 24.7
    * - ``core_rst_n``, ``reg_rst_n``
-     - 19.8
+     - 19.5
      -
    * - ``fill*``, ``wb*``
-     - 31.0
-     - 29.5
+     - 30.7
+     - 28.4
    * - ``reg*``
-     - 13.8
-     - 40.7
+     - 13.5
+     - 40.3
    * - ``scan*``
-     - 22.9
-     - 17.7
+     - 23.0
+     - 18.6
 
 The processor's path from its register to an input pin therefore needs no
 delay beyond its own clock-to-output. Inside the block, ``core_clk`` meets
-setup at SS with 21.1 ps and hold at FF with 2.4 ps in the sign-off of that
-run, no pin exceeds the slew or capacitance limit, and the register clock
-pins stay within 37.9 ps at TT, under the kit's 60 ps. The hold margin is
+setup at SS with 19.1 ps and hold at FF with 3.8 ps in the sign-off, no pin
+exceeds the slew or capacitance limit, and the register clock pins stay
+within 37.2 ps at TT, under the kit's 60 ps. The hold margin is
 thin: flat timing of the processor can read a block's hold a few
 picoseconds worse than the block's own sign-off, so the processor's hold
 check of this block should be read with that in mind.
@@ -308,7 +295,7 @@ Requirements on the neighbours
    * - Channel scheduler, hold response
      - While ``actN_hold`` has been high since cycle ``h``, from cycle ``h + 6`` only engine activates are presented, at most one for each fill accepted and not yet answered and one for a writeback presented and not yet accepted. Every margin of the engine rests on this response time of at most 6 cycles.
    * - Channel scheduler, DRFM
-     - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 9 cycles assumes ready high. While ready stays low the queue fills and raises hold at 12 entries. While both holds are high some requests are spills, for rows that have not crossed (interface document, Counting), so the request rate under miss-heavy traffic can exceed the crossing rate.
+     - Each request on ``drfmN`` is held with its valid until ``drfmN_ready`` is high, and each accepted request must lead to its refresh. The hit-to-request latency of 8 to 10 cycles (9 at most without activates of the other subchannel to the same counter bank) assumes ready high. While ready stays low the queue fills and raises hold at 12 entries. While both holds are high some requests are spills, for rows that have not crossed (interface document, Counting), so the request rate under miss-heavy traffic can exceed the crossing rate.
    * - Controller data path, fills
      - Every accepted fill request gets exactly one response with its address, within 256 cycles of acceptance, held until accepted. Responses may return in any order. A presented response can wait with ``fill_rsp_ready`` low for several rate windows while an install waits for queue places (interface document, Fill port), and the controller must not take that for a fault.
    * - Controller data path, ordering
@@ -321,7 +308,7 @@ Requirements on the neighbours
 Scan
 ----
 
-The block has 32 scan chains over its 14,750 flops (run ``trunk_release``).
+The block has 32 scan chains over its 14,750 flops.
 Chains 0 to 30 are clocked by ``core_clk`` and hold 473 or 474 flops each,
 and chain 31, of 83 flops, is clocked by ``reg_clk``. A pattern takes 474
 shift cycles and one capture cycle, 475 cycles or 4.75 us at the 10 ns shift
@@ -335,20 +322,16 @@ clock once a cycle. The two clocks may have their edges apart within the
 cycle. In functional mode ``scan_en`` must be held low, and the functional
 constraints hold it low by case analysis.
 
-In the shift reports of run ``trunk_release`` the functional and register
-port groups and ``scan_out`` meet their budgets with 3,981.8 ps of setup
-slack or more, and hold reads as in the functional mode.
+In the shift reports the functional and register port groups and
+``scan_out`` meet their budgets with 3,979.2 ps of setup slack or more, and
+hold reads as in the functional mode.
 
 The shift constraints launch ``scan_en`` from a virtual tester clock whose
-latency is the mean register arrival of ``core_clk`` (327.7 ps at SS and
-201.3 ps at FF in run ``trunk_release``, given as numbers in the hand-off
-file). Its paths into both domains are then timed at the shift period: in
-the hand-off shift report of run ``trunk_release`` the worst meets setup
-at SS with 3.53 ns (into a ``core_clk`` flop), and in the sign-off of run
-``clock_split`` the ``reg_clk`` chain met it with 4.07 ns. Timed against
-``core_clk`` alone, on the database of run ``clock_guides``, the enable's
-paths into the ``reg_clk`` chain had been crossings and missed the 1.25 ns
-bound by 4.74 ns.
+latency is the mean register arrival of ``core_clk`` (327.9 ps at SS and
+201.1 ps at FF, given as numbers in the hand-off file). Its paths into both
+domains are then timed at the shift period: in the hand-off shift report
+they meet setup at SS with 3.52 ns into ``core_clk`` flops and 3.91 ns into
+the ``reg_clk`` chain.
 
 Manufacturability rules
 -----------------------
@@ -372,14 +355,12 @@ The block applies three rules, which are tightenings of the kit:
 ``make rule-targets`` checks the three targets on the routed database: no
 wire on M1 to M5 on the clock nets above the leaf buffers (pin stubs within
 0.5 um of a pin left out), no listed instance without its padding, and no
-block shape on a reserved track. In run ``clock_round`` the clock-layer
-target is missed: 156.86 um of wire on M1 to M5 in 216 of the 917 clock nets
-above the leaf buffers; none of the 27,104 listed instances is without its
-padding, and no shape lies on any of the 758 reserved tracks. Release 1.3
-(run ``trunk_release``) was judged on its 8 trunk nets only, and its routed
-database reads 654.50 um in 532 of the 917 nets.
+block shape on a reserved track. The clock-layer target is missed: 156.86 um
+of wire on M1 to M5 in 216 of the 917 clock nets above the leaf buffers.
+None of the 27,104 listed instances is without its padding, and no shape
+lies on any of the 758 reserved tracks.
 
-The reserved tracks, in the block's coordinates from run ``trunk_release``:
+The reserved tracks, in the block's coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +425,9 @@ Hand-off views
      - the processor's view of the block's margins
 
 Each Liberty model is written in an OpenROAD session of its own, from the
-functional constraints without their driving cells. With both corners loaded
-the fast model took the slow clock-to-output, and a driving cell on the clock
-port is counted into every arc. The model covers the functional mode, in
+functional constraints without their driving cells: with both corners
+loaded the fast model gets the slow clock-to-output, and a driving cell on
+the clock port is counted into every arc. The model covers the functional mode, in
 which ``scan_en`` is held low and has no arc, ``scan_in`` has hold arcs only
 and ``scan_out`` its clock-to-output arcs. Shift mode is timed with the
 netlist, the parasitics and the shift constraints.

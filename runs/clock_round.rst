@@ -172,6 +172,37 @@ Static drop 1.78% on VDD and 1.48% on VSS, register clock slew at most
 sign-off command does not judge the rule targets, so the block is not
 signed off: the clock-layer target stands in ``signoff/pending``. The
 hand-off views are built from this final database and pass ``make
-views-check``; the integration notes have not been read again from them.
+views-check``.
+
+Hand-off figures
+----------------
+
+The integration notes give this run's figures, read from these files of
+the build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Read from
+   * - insertion delay, mean and range, at SS and FF
+     - ``7_handoff_sdc.log`` (``FLW-1003``), the header of
+       ``views/rhm_engine.func.sdc``, and ``make clock-skew``
+   * - port setup slacks at SS, hold slacks at FF, limits
+     - ``views/reports/func.summary``
+   * - shift setup slacks, ``scan_en`` into each domain
+     - ``views/reports/shift.summary`` and ``shift_setup_slow.rpt``
+       (3,519.26 ps into ``core_clk`` flops, 3,913.13 ps into the
+       ``reg_clk`` chain)
+   * - setup, hold, register clock slew, static drop, power
+     - the sign-off's ``report.json`` and ``ir/VDD.log``, ``ir/VSS.log``
+   * - pin centres and M9 supply straps
+     - ``views/rhm_engine.lef`` (pins, spans and straps as before)
+   * - reserved tracks, padding, chains
+     - ``make rule-targets`` and ``make floorplan-check``
+
+Against ``trunk_release`` the insertion moved by at most 1.0 ps, the
+scheduler inputs gained 14.7 ps of setup (64.2 to 78.9 ps), the core reset
+lost 2.6 ps (54.3 to 51.7 ps), and port hold moved by at most 1.1 ps.
 
 

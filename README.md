@@ -66,7 +66,7 @@ final database into `build/flow/views`, and `make views-check` checks each
 against the database and netlist it came from. Each file is also a make
 target of its own, for example `make build/flow/views/rhm_engine.lef`.
 None is committed. The integration notes (`doc/integration.rst`) say how
-the top level uses them.
+the top level uses them; their figures come from run `clock_round`.
 
 | View | File in `build/flow/views` |
 |---|---|
@@ -113,9 +113,6 @@ Open:
   a smaller margin around each pin, windows cut across the other axis where
   two pins cannot be parted, and rounds of their own for the nets of one
   cluster.
-- The integration notes still give the figures of release 1.3
-  (`trunk_release`); they have not been read again from `clock_round`,
-  whose hand-off views are built and checked.
 - Spills in ordinary miss-heavy traffic (design review row DR-20) and the
   fill port's coupling of the two subchannels (DR-25). The engine-miss
   deadlock of the earlier RTL is fixed by the restricted update and its
