@@ -138,9 +138,8 @@ The block's static IR drop limit is 3% of the supply on VDD and on VSS,
 measured from its own M9 pins at the workload's power with 4 mW for each data
 SRAM and 2 mW for each tag SRAM. The sign-off analysis
 reads 1.78% on VDD and 1.48% on VSS, which is 59% and 49% of the limit,
-and puts the block's power at 50.8 mW. Both are estimates,
-because the SRAM power comes from their typical Liberty and the
-macro budgets.
+and puts the block's power at 50.8 mW. Both are estimates, because the
+SRAM power comes from their typical Liberty and the macro budgets.
 
 The processor must:
 
@@ -239,14 +238,14 @@ less the setup uncertainty (37.5 ps on ``core_clk``, 300 ps on ``reg_clk``).
      - 4% (4,524.9 ps slack)
 
 The share used is the inside budget less the worst setup slack of the group
-at SS, over the inside budget, from the hand-off reports. It includes the port register's offset from the mean
-and its setup time. The worst input of each core group does not end at a
-port register: the scheduler group's reaches a rate-window timer of a
-mitigation queue through logic, ``core_rst_n`` the enable of a statistic
-counter's clock gate, and the fill group's the fill port's count of
-outstanding fills.
-Hold is checked at FF with a minimum outside
-delay of 0 from the mean, and every group holds with margin:
+at SS, over the inside budget, from the hand-off reports. It includes the
+port register's offset from the mean and its setup time. The worst input of
+each core group does not end at a port register: the scheduler group's
+reaches a rate-window timer of a mitigation queue through logic,
+``core_rst_n`` the enable of a statistic counter's clock gate, and the fill
+group's the fill port's count of outstanding fills. Hold is checked at FF
+with a minimum outside delay of 0 from the mean, and every group holds with
+margin:
 
 .. list-table::
    :header-rows: 1
